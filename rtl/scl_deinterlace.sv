@@ -78,7 +78,9 @@ module scl_deinterlace (
   logic start_last;
   logic pass_start;
 
-  assign marker     = seq_line_valid && field_run && !seq_abort;
+  // The next field's start marker already carries the new F, so it must not
+  // be taken for this field's first blanking line.
+  assign marker     = seq_line_valid && field_run && !seq_abort && seq_line_b != 10'd0;
   assign even_field = !seq_line_f;
   assign start_live = marker && !seq_line_v
                    && (even_field ? line_count != 10'd0 && line_count <= PASS_LIMIT

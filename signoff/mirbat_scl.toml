@@ -1,0 +1,37 @@
+# Mirbat-SCL revision A, flat
+include = "signoff/mirbat_scl.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/mirbat_scl.v"
+odb = "build/final/mirbat_scl.odb"
+gds = "build/final/mirbat_scl.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mirbat_scl.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/mirbat_scl.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rdata[40]", "axi_rdata[41]", "axi_rdata[42]", "axi_rdata[43]", "axi_rdata[44]", "axi_rdata[45]", "axi_rdata[46]", "axi_rdata[47]", "axi_rdata[48]", "axi_rdata[49]", "axi_rdata[50]", "axi_rdata[51]", "axi_rdata[52]", "axi_rdata[53]", "axi_rdata[54]", "axi_rdata[55]", "axi_rdata[56]", "axi_rdata[57]", "axi_rdata[58]", "axi_rdata[59]", "axi_rdata[60]", "axi_rdata[61]", "axi_rdata[62]", "axi_rdata[63]"]
+reason = "field-store words carry a pixel pair in bits 39:0 and zero above, so the upper R data bits are not used"
