@@ -38,6 +38,11 @@ def workload_curve():
     return sample_curve(lambda x: 0.996 * math.exp(-10 * x))
 
 
+def ratios_curve():
+    """Decreasing, but with weight left for the previous field in every segment."""
+    return sample_curve(lambda x: 0.9 * (1 - x) ** 2 + 0.06)
+
+
 # scenes: (time, frame line) -> (luma, chroma) of 1920 samples
 
 X = np.arange(ACTIVE_SAMPLES, dtype=np.int64)
@@ -89,20 +94,24 @@ class MovingScene:
 
 
 def ratios_scene(time_step, frame_line):
-    """Texture with a block moving slowly, one-line stripes and a sharp chroma edge.
+    """Texture with a moving ramp, one-line stripes and a sharp chroma edge.
 
-    Frame line 12 is white inside a black band (8 to 16) and frame line 22 is
-    black inside a white band (18 to 26), both static.  The chroma edge is at
-    pixel 1000 on every line.
+    In frame lines 0 to 7 a block of 240 pixels rises from black to white and
+    moves 120 pixels a field across a black band, so it never overlaps itself
+    two fields apart and the motion takes every value from 0 to 876, up to
+    curve segment 13.  Frame line 12 is white inside a black band (8 to 16)
+    and frame line 22 is black inside a white band (18 to 26), both static.
+    The chroma edge is at pixel 1000 on every line.
     """
     luma = _texture(X, frame_line)
-    if 8 <= frame_line <= 16:
+    if frame_line < 8:
+        left = 640 + 120 * time_step
+        luma = np.where((X >= 380) & (X < 1500), 64, luma)
+        luma = np.where((X >= left) & (X < left + 240), 64 + (X - left) * 876 // 239, luma)
+    elif 8 <= frame_line <= 16:
         luma = np.full(ACTIVE_SAMPLES, 940 if frame_line == 12 else 64)
     elif 18 <= frame_line <= 26:
         luma = np.full(ACTIVE_SAMPLES, 64 if frame_line == 22 else 940)
-    elif frame_line < 8:
-        left = 1300 + 16 * time_step
-        luma = np.where((X >= left) & (X < left + 120), 700, luma)
     left_side = X < 1000
     blue = np.where(left_side, 300, 700)
     red = np.where(left_side, 700, 300)
@@ -243,22 +252,24 @@ def ratios(taps, out):
         (1 / 2, 0, 8.0, 0, 3, 3),
         (1 / 5.5, 0, 2.0, 0, 1, 2),
     ]
-    vertical = {0: tent_bank(1 / 2.25), 1: tent_bank(1 / 2.5), 2: tent_bank(1 / 3),
-                3: sharpen_bank()}
-    horizontal = {bank: windowed_sinc_bank(step, taps)
-                  for bank, step in enumerate((2.25, 2.5, 4.0, 8.0))}
+    # Banks are sent only when they change, so most fields run on banks
+    # committed in an earlier field
+    loads = {
+        0: ({0: tent_bank(1 / 2.25), 1: tent_bank(1 / 2.5), 2: tent_bank(1 / 3),
+             3: sharpen_bank()},
+            {bank: windowed_sinc_bank(step, taps)
+             for bank, step in enumerate((2.25, 2.5, 4.0, 8.0))}),
+        3: ({0: tent_bank(1 / 8)}, {}),
+        5: ({1: tent_bank(1 / 5.5)}, {2: windowed_sinc_bank(2.0, taps)}),
+    }
     plans = []
     for time_step, (v_ratio, v_phase, h_step, h_phase, v_bank, h_bank) in enumerate(settings):
-        if time_step == 3:
-            vertical[0] = tent_bank(1 / 8)
-        if time_step == 5:
-            vertical[1] = tent_bank(1 / 5.5)
-            horizontal[2] = windowed_sinc_bank(2.0, taps)
+        vertical, horizontal = loads.get(time_step, ({}, {}))
         control = Control(v_ratio=ratio_word(v_ratio), v_phase=v_phase,
                           h_step=step_word(h_step), h_phase=h_phase, fs_base=FS_BASE,
                           v_bank=v_bank, h_bank=h_bank, enable=True)
-        window = config_packets((1 + time_step) % 3, control, workload_curve(),
-                                bt709_matrix(), dict(vertical), dict(horizontal))
+        window = config_packets((1 + time_step) % 3, control, ratios_curve(),
+                                bt709_matrix(), vertical, horizontal)
         plans.append(FieldPlan(time_step % 2, 16, window))
     return make_case("ratios", plans, ratios_scene, 1, taps, out)
 

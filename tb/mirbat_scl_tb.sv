@@ -51,6 +51,9 @@ module mirbat_scl_tb;
   real         vid_half;
   real         vid_phase;
   real         reset_length;
+  real         burst_half;
+  int          burst_first = -1;
+  int          burst_last = -1;
 
   logic [4:0]  status;
   logic [4:0]  status_before;
@@ -214,12 +217,18 @@ module mirbat_scl_tb;
   endfunction
 
   // Resets: mid-packet in the first processed field, mid-line in a later one,
-  // and late in the last one, each at another clk offset from a pixel's edge
+  // and late in the last one, each at another clk offset from a pixel's edge.
+  // The core reset run also overflows the FIFO before its first reset and
+  // releases one reset just before a field start.
+  localparam int BURST_SAMPLES = 64;
+
   typedef struct {
     int  index;
     int  position;
     real fraction;
     real skew;
+    bit  burst;
+    int  field_start;
   } reset_plan_t;
 
   reset_plan_t reset_plans[$];
@@ -239,17 +248,33 @@ module mirbat_scl_tb;
       return;
     end
 
+    if (reset_kind == RESET_CORE && processed.size() < 4) begin
+      fail("the core reset run needs four processed fields of four or more lines");
+      return;
+    end
+
+    // The burst needs a packet long enough to keep the FIFO busy throughout
     begin
       int window[$];
-      foreach (packets[p]) if (packets[p].field == processed[0] && packets[p].line <= 15) window.push_back(p);
+      int shortest;
+      shortest = reset_kind == RESET_CORE ? BURST_SAMPLES + 16 : 0;
+      foreach (packets[p])
+        if (packets[p].field == processed[0] && packets[p].line <= 15 && packets[p].last - packets[p].start >= shortest)
+          window.push_back(p);
       if (window.size() > 0) begin
         int pick;
-        pick = window[random_below(window.size())];
-        targets.push_back(packets[pick].start + random_below(packets[pick].last - packets[pick].start - 3));
+        int first;
+        pick  = window[random_below(window.size())];
+        first = packets[pick].start;
+        if (reset_kind == RESET_CORE) first += 6 + BURST_SAMPLES;
+        targets.push_back(first + random_below(packets[pick].last - first - 3));
       end else begin
         fail($sformatf("field %0d has no packet to interrupt", processed[0]));
       end
     end
+
+    // Placeholder, timed below once its clk offset is drawn
+    if (reset_kind == RESET_CORE) targets.push_back(-1);
 
     middle = processed.size() > 3 ? processed[2] : processed[1];
     last   = processed[processed.size() - 1];
@@ -272,7 +297,23 @@ module mirbat_scl_tb;
       skew = 0.0;
       if (reset_kind == RESET_BOTH && t == 1) skew = (1 + random_below(3)) * clk_period + 0.3;
       if (reset_kind == RESET_BOTH && t == 2) skew = -((1 + random_below(3)) * clk_period + 0.3);
-      reset_plans.push_back('{targets[t], positions[t], 0.05 + 0.9 * (random_below(1000) / 1000.0), skew});
+      reset_plans.push_back('{targets[t], positions[t], 0.05 + 0.9 * (random_below(1000) / 1000.0), skew, 1'b0, -1});
+    end
+
+    if (reset_kind == RESET_CORE) begin
+      real delay;
+      int  start;
+
+      reset_plans[0].burst = 1'b1;
+      burst_first = reset_plans[0].index - BURST_SAMPLES;
+      burst_last  = reset_plans[0].index - 2;
+
+      // rst_n rises about ten samples before the SAV of the second processed
+      // field's start, after the SAV before it
+      start = fields[processed[1]].start;
+      delay = vid_period + (reset_plans[1].position + reset_plans[1].fraction) * clk_period + reset_length;
+      reset_plans[1].index       = start - 10 - int'($floor(delay / vid_period));
+      reset_plans[1].field_start = start;
     end
   endfunction
 
@@ -334,8 +375,22 @@ module mirbat_scl_tb;
              reset_names[reset_kind], video_index, plan.position);
     fork
       if (reset_kind != RESET_VIDEO) begin
-        #(core_fall - now) rst_n = 1'b0;
+        #(core_fall - now);
+        if (plan.burst && !stat_fifo_overflow)
+          fail($sformatf("vid_clk at %0.3f ns for %0d samples set no stat_fifo_overflow", 2.0 * burst_half, BURST_SAMPLES));
+        rst_n = 1'b0;
         #(core_rise - core_fall) rst_n = 1'b1;
+        if (plan.field_start >= 0) begin
+          int previous_sav;
+          previous_sav = -1;
+          foreach (sav_list[i]) if (sav_list[i] < plan.field_start) previous_sav = sav_list[i];
+          if (video_index <= previous_sav + 3 || video_index > plan.field_start - 8)
+            fail($sformatf("rst_n rose at sample %0d, not between the SAVs at %0d and %0d", video_index,
+                           previous_sav, plan.field_start));
+          else
+            $display("[%0t] rst_n high at sample %0d, %0d samples before a field start", $time, video_index,
+                     plan.field_start - video_index);
+        end
       end
       if (reset_kind != RESET_CORE) begin
         #(video_fall - now) vid_rst_n = 1'b0;
@@ -429,6 +484,7 @@ module mirbat_scl_tb;
     vid_half     = vid_period / 2.0;
     vid_phase    = (random_below(1000) / 1000.0) * vid_period;
     reset_length = 32.0 * clk_period > 16.0 * vid_period ? 32.0 * clk_period : 16.0 * vid_period;
+    burst_half   = 0.225 * clk_period;
     if (reset_kind != 0) plan_resets();
     if (stall_plan != 0) plan_stalls();
     if (error_count != 0) return;
@@ -437,7 +493,14 @@ module mirbat_scl_tb;
       forever #(clk_half) clk = ~clk;
       begin
         #(vid_phase);
-        forever #(vid_half) vid_clk = ~vid_clk;
+        forever begin
+          bit fast;
+          fast = video_index >= burst_first && video_index < burst_last;
+          #(fast ? burst_half : vid_half) vid_clk = ~vid_clk;
+
+          // Later edges keep the phase of the last burst edge
+          if (fast) vid_phase = $realtime;
+        end
       end
       begin
         real limit_us;

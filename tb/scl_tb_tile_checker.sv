@@ -32,6 +32,7 @@ module scl_tb_tile_checker (
   // Reset tracking
   int          reset_field;
   int          reset_rule;
+  bit          video_reset;
   int          abort_field;
   longint      abort_cycle;
   int          abort_lines;
@@ -55,6 +56,7 @@ module scl_tb_tile_checker (
     edges_since_reset = 0;
     reset_field       = -1;
     reset_rule        = WHOLE;
+    video_reset       = 1'b0;
     abort_field       = -1;
     abort_lines       = 0;
     deadline_next     = 0;
@@ -105,19 +107,28 @@ module scl_tb_tile_checker (
       abort_field = current;
       abort_cycle = cycle;
       abort_lines = 0;
+      video_reset = 1'b1;
     end
   endfunction
 
-  // Both resets released: a field must arrive whole if an SAV is seen
-  // between the release and its start
+  // Both resets released. After vid_rst_n a field must arrive whole if an
+  // SAV is seen between the release and its start. After rst_n alone the
+  // video side still knows F, so any field starting 8 samples after the
+  // release must be whole.
   function automatic void resync();
-    int sav;
-    sav = next_sav(video_index + 8);
+    int first_whole;
+    if (video_reset) begin
+      first_whole = next_sav(video_index + 8);
+      if (first_whole >= 0) first_whole++;
+    end else begin
+      first_whole = video_index + 8;
+    end
     for (int field = reset_field + 1; field < fields.size(); field++) begin
-      if (sav >= 0 && fields[field].start > sav) break;
+      if (first_whole >= 0 && fields[field].start >= first_whole) break;
       raise(field, reset_rule);
     end
-    reset_rule = WHOLE;
+    reset_rule  = WHOLE;
+    video_reset = 1'b0;
   endfunction
 
   always @(negedge rst_n) if (video_index >= 0) disturb(ANY_BEAT, 1'b1);

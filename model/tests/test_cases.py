@@ -3,10 +3,12 @@ from pathlib import Path
 import numpy as np
 import pytest
 
+from mirbat_model import lane
 from mirbat_model.bt1120 import LINE_SAMPLES, xyz_word
 from mirbat_model.casefiles import read_expected, read_inputs
+from mirbat_model.config import SDID_VERTICAL, Curve
 from mirbat_model.lane import run
-from mirbat_model.video import _trs_positions
+from mirbat_model.video import _trs_positions, parse_stream
 
 CASES = Path(__file__).resolve().parents[2] / "tests" / "cases"
 NAMES = ["workload", "ratios", "packets", "lines"]
@@ -109,6 +111,32 @@ def test_ratios_shapes(played):
     _, _, result, _ = played["ratios"]
     shapes = [(len(field.image.lines), field.image.width) for field in result.fields]
     assert shapes == [(14, 854), (13, 768), (10, 480), (4, 240), (16, 240), (5, 960)]
+
+
+def test_ratios_banks_from_earlier_fields(played):
+    words, _, result, _ = played["ratios"]
+    parsed = parse_stream(words)
+    reused = [number for number, field in enumerate(result.fields)
+              if SDID_VERTICAL + field.control.v_bank not in parsed.fields[number].staged]
+    assert reused == [1, 2, 4]
+
+
+def test_ratios_motion_reaches_curve_segments(played, monkeypatch):
+    """Each curve segment that luma of 64 to 940 can reach (0 to 13) changes
+    some ratios tile when it is left at its reset value."""
+    words, memory, receiver = read_inputs(CASES / "ratios")
+    _, _, result, _ = played["ratios"]
+    process_field = lane.process_field
+    for segment in range(14):
+        def without_segment(f, current, previous, back, control, curve, *rest):
+            c0 = list(curve.c0)
+            c1 = list(curve.c1)
+            c0[segment] = 0
+            c1[segment] = 0
+            return process_field(f, current, previous, back, control, Curve(c0, c1), *rest)
+
+        monkeypatch.setattr(lane, "process_field", without_segment)
+        assert run(words, memory, receiver, TAPS).beats != result.beats, f"segment {segment}"
 
 
 def test_packets_case_outcomes(played):
