@@ -1,0 +1,135 @@
+# Placement: global, electrical repair, detailed, and a first timing report
+source flow/common.tcl
+
+open_stage pdn
+set block [ord::get_db_block]
+set_parasitics
+read_constraints func
+set_flow_dont_use
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# The mode pins are constant under case analysis, and buffer_ports and
+# repair_design leave constant nets alone. They are freed until repair is
+# done, since test_mode and scan_en reach every clock gate and scan flop and
+# need their port buffers and buffer trees like any other input.
+set mode_pins [get_ports {test_mode scan_en}]
+unset_case_analysis $mode_pins
+
+# Every port that switches gets its own buffer
+buffer_ports -inputs -outputs
+
+# A 1024-word read leaves about 1.7 ns for wire and skew, so each SRAM's
+# capture flip-flops are placed at its pins before anything else: in pin
+# order along the nearest free rows, held there and kept at their size
+# until legalization, since resizing them in place would make overlaps.
+set captures {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set bbox [$macro getBBox]
+  set flops {}
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set flop [$load getInst]
+      if {[[$load getMTerm] getName] eq "D" && [string match "*.rdata*" [$flop getName]]} {
+        lappend flops [list [[$iterm getBBox] xMin] $flop]
+      }
+    }
+  }
+
+  # Rows beside the pin edge, nearest first
+  set pins_south [expr {[$macro getOrient] eq "R0"}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= [$bbox xMin] || [$box xMin] >= [$bbox xMax]} {
+      continue
+    }
+    set distance [expr {$pins_south ? [$bbox yMin] - [$box yMax] : [$box yMin] - [$bbox yMax]}]
+    if {$distance >= 0 && $distance < [ord::microns_to_dbu 30.0]} {
+      lappend rows [list $distance $row]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+
+  set site [[lindex $rows 0 1] getSpacing]
+  set index 0
+  set cursor -1
+  foreach entry [lsort -integer -index 0 $flops] {
+    lassign $entry pin_x flop
+    set width [[$flop getMaster] getWidth]
+    while {1} {
+      if {$index >= [llength $rows]} {
+        error "no room for the capture flip-flops of [$macro getName]"
+      }
+      set row [lindex $rows $index 1]
+      set origin [lindex [$row getOrigin] 0]
+      set end [expr {min([[$row getBBox] xMax], [$bbox xMax])}]
+      if {$cursor < 0} {
+        set cursor [expr {max($origin, [$bbox xMin])}]
+      }
+      set x [expr {max($cursor, $pin_x - $width / 2)}]
+      set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
+      if {$x + $width <= $end} {
+        break
+      }
+      incr index
+      set cursor -1
+    }
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x [lindex [$row getOrigin] 1]
+    $flop setPlacementStatus FIRM
+    $flop setDoNotTouch 1
+    lappend captures $flop
+    set cursor [expr {$x + $width}]
+  }
+}
+
+# The placer counts halos, blockages and pin area as used, which puts its
+# own utilization near 64%, so the target density sits just above that. The
+# cells then spread evenly over S, C1, C2, VW, VE and the pocket.
+set density 0.65
+global_placement -timing_driven -density $density
+estimate_parasitics -placement
+
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $mode_pins
+
+detailed_placement
+foreach flop $captures {
+  $flop setDoNotTouch 0
+  $flop setPlacementStatus PLACED
+}
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+save_stage place
+
+# Timing at the slow corner with wire estimates
+set reports $build/place
+report_wns -max > $reports/timing.rpt
+report_tns -max >> $reports/timing.rpt
+report_wns -min >> $reports/timing.rpt
+report_tns -min >> $reports/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/timing.rpt
+report_checks -scenes slow -path_delay max -group_path_count 20 -format end >> $reports/timing.rpt
+report_checks -scenes slow -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports/paths.rpt
+
+# Read path of each SRAM, from its clock through its data outputs
+set sram_report [open $reports/sram.rpt w]
+puts $sram_report [format "%-36s %10s  %s" macro "slack_ns" endpoint]
+foreach inst [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]] {
+  set ends [find_timing_paths -scenes slow -through [get_pins $inst/A_DOUT*] -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    error "no read path found through $inst"
+  }
+  set end [lindex $ends 0]
+  puts $sram_report [format "%-36s %10.3f  %s" $inst [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]]]
+}
+close $sram_report
