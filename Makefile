@@ -1,7 +1,7 @@
 # Mirbat-SCL implementation flow
 
 DESIGN       := mirbat_scl
-H_TAPS       ?= 4
+H_TAPS       ?= 2
 ABC_DELAY_PS ?= 10000
 BUILD        ?= build
 RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))

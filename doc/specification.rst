@@ -341,8 +341,10 @@ Horizontal decimator
 
 The horizontal decimator takes the completed output line, one input pixel per
 cycle at most, and computes ``H_TAPS``-tap polyphase sums for luma and chroma
-with separate phase accumulators. ``H_TAPS`` is a parameter of the top (4
-planned, 2 to 6 accepted).
+with separate phase accumulators. ``H_TAPS`` is a parameter of the top, 2 to 6.
+It sets the size of the block more than anything else, and it is 2, the value
+whose first synthesis came nearest the planned 31,000 cells (the counts are in
+``runs/``).
 
 ``h_step`` is the number of source pixels per output pixel, unsigned with 12
 fraction bits (0x2000 = 2.0 to 0x8000 = 8.0). ``h_phase`` is the position of

@@ -12,8 +12,8 @@ set block [ord::get_db_block]
 # the rails and the macro straps off the die edge, where pdngen would make
 # pins of them. It is a whole number of sites and rows, since the core's
 # corner is snapped to that grid.
-set core_width 2630.88
-set core_height 1644.30
+set core_width 2613.12
+set core_height 1632.96
 set margin_x 4.80
 set margin_y 3.78
 set die_width [expr {$core_width + 2 * $margin_x}]

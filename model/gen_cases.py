@@ -371,7 +371,7 @@ LONG = {"full_height": full_height, "tall_tiles": tall_tiles}
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="case names (default: the committed set)")
-    parser.add_argument("--taps", type=int, default=4, choices=range(2, 7),
+    parser.add_argument("--taps", type=int, default=2, choices=range(2, 7),
                         help="H_TAPS of the lane")
     parser.add_argument("--long", action="store_true", help="generate the long cases")
     parser.add_argument("--out", default=str(REPOSITORY / "tests" / "cases"))

@@ -1,6 +1,6 @@
 // Mirbat-SCL: one input lane of the multiviewer downscaler
 module mirbat_scl #(
-  parameter int H_TAPS = 4
+  parameter int H_TAPS = 2
 ) (
   // clocks and resets
   input  logic        clk,

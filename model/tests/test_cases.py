@@ -12,7 +12,7 @@ from mirbat_model.video import _trs_positions, parse_stream
 
 CASES = Path(__file__).resolve().parents[2] / "tests" / "cases"
 NAMES = ["workload", "ratios", "packets", "lines"]
-TAPS = 4
+TAPS = 2
 
 
 @pytest.fixture(scope="module")
