@@ -110,3 +110,5 @@ ci-flow: place check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/groute $(BUILD)/synth-units
+
+include tests/tests.mk
