@@ -19,3 +19,12 @@ unit-tests:
 
 bench-signoff:
 	signoff run signoff/mirbat_scl.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+
+# Full-height fields, outside sign-off's twelve runs (about two minutes)
+.PHONY: test-long
+test-long:
+	python3 model/gen_cases.py --long --out build/cases
+	@mkdir -p build/tb-long; set -e; for case in full_height tall_tiles; do \
+	  BENCH_DIR=build/tb-long BENCH_ARGS="+cases_dir=build/cases +case=$$case" tb/run_bench.sh workload | tee build/tb-long/$$case.txt; \
+	  grep -q "BENCH PASS" build/tb-long/$$case.txt; \
+	done
