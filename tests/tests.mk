@@ -12,7 +12,7 @@ model-tests:
 
 unit-tests:
 	@set -e; for unit in $(UNIT_MAKE); do \
-	  echo "unit $$unit"; $(MAKE) -s -C tests/unit/$$unit; \
+	  echo "unit $$unit"; (unset BUILD; $(MAKE) -s -C tests/unit/$$unit); \
 	done; for unit in $(UNIT_SH); do \
 	  echo "unit $$unit"; (cd tests/unit/$$unit && ./run.sh); \
 	done
