@@ -80,7 +80,7 @@ opt_clean -purge
 
 # Constants and port feedthroughs
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
-splitnets -ports
+splitnets
 insbuf -buf sg13g2_buf_1 A X
 opt_clean -purge
 check -assert

@@ -530,7 +530,9 @@ module scl_config (
 
     scl_clock_gate u_gate (
       .clk         (clk),
-      .enable      (control_load[w]),
+      // Open in reset, so the registers behind it reach their reset values
+      // even where the reset has no falling edge, as from a random start
+      .enable      (control_load[w] | ~rst_n),
       .test_enable (test_mode),
       .gclk        (control_clk[w])
     );
@@ -575,7 +577,7 @@ module scl_config (
 
     scl_clock_gate u_gate (
       .clk         (clk),
-      .enable      (curve_load[w]),
+      .enable      (curve_load[w] | ~rst_n),
       .test_enable (test_mode),
       .gclk        (curve_clk[w])
     );
@@ -617,7 +619,7 @@ module scl_config (
 
     scl_clock_gate u_gate (
       .clk         (clk),
-      .enable      (matrix_load[w]),
+      .enable      (matrix_load[w] | ~rst_n),
       .test_enable (test_mode),
       .gclk        (matrix_clk[w])
     );

@@ -35,3 +35,13 @@ reason = "scan chains are stitched after placement; scan_out is tied low in the 
 what = "unread_input"
 names = ["axi_rdata[40]", "axi_rdata[41]", "axi_rdata[42]", "axi_rdata[43]", "axi_rdata[44]", "axi_rdata[45]", "axi_rdata[46]", "axi_rdata[47]", "axi_rdata[48]", "axi_rdata[49]", "axi_rdata[50]", "axi_rdata[51]", "axi_rdata[52]", "axi_rdata[53]", "axi_rdata[54]", "axi_rdata[55]", "axi_rdata[56]", "axi_rdata[57]", "axi_rdata[58]", "axi_rdata[59]", "axi_rdata[60]", "axi_rdata[61]", "axi_rdata[62]", "axi_rdata[63]"]
 reason = "field-store words carry a pixel pair in bits 39:0 and zero above, so the upper R data bits are not used"
+
+# A stall of one cycle per accumulator word: the live line can't wait (R3)
+[[fault]]
+patch = "tests/faults/vscale_word_stall.patch"
+fails = "bench:run/test=capacity"
+
+# tile_tready taken through a register, so a beat goes out twice (R9)
+[[fault]]
+patch = "tests/faults/tile_ready_registered.patch"
+fails = "bench:run/test=workload"
