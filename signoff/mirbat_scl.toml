@@ -45,3 +45,30 @@ fails = "bench:run/test=capacity"
 [[fault]]
 patch = "tests/faults/tile_ready_registered.patch"
 fails = "bench:run/test=workload"
+
+# Crossings between clk and vid_clk, all inside the video FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_video_fifo.wr_gray", "u_video_fifo.rd_gray"]
+reason = "Gray pointers of the video FIFO, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_sync_core.sync_out", "u_rst_sync_video.sync_out"]
+reason = "each domain's reset, seen by the other domain as a level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_video_fifo.overflow_flag"]
+reason = "the video side's sticky overflow flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_video_fifo.mem"]
+reason = "FIFO words, read only once the synchronized write pointer covers them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "vid_rst_n"]
+modes = ["func"]
+reason = "raw resets reach only the reset synchronizers, directly and through the joint FIFO reset"
