@@ -16,12 +16,18 @@ FLOORPLAN := $(BUILD)/floorplan/$(DESIGN).odb
 SCAN      := $(BUILD)/scan/$(DESIGN).odb
 PDN       := $(BUILD)/pdn/$(DESIGN).odb
 PLACE     := $(BUILD)/place/$(DESIGN).odb
+STITCH    := $(BUILD)/scan_stitch/$(DESIGN).odb
+CTS       := $(BUILD)/cts/$(DESIGN).odb
 GROUTE    := $(BUILD)/groute/$(DESIGN).odb
+DROUTE    := $(BUILD)/droute/$(DESIGN).odb
+FINAL     := $(BUILD)/final/$(DESIGN).odb
+GDS       := $(BUILD)/final/$(DESIGN).gds
 
 COMMON := flow/common.tcl
 SDC    := constraints/mirbat_scl.sdc
 
-.PHONY: all synth floorplan scan pdn place groute check-floorplan channel-routing \
+.PHONY: all synth floorplan scan pdn place scan-stitch cts groute droute final gds check-floorplan channel-routing \
+        clock-tree band-wires layout-picture \
         utilization synth-units ci-flow clean-flow FORCE
 
 all: place
@@ -31,7 +37,13 @@ floorplan: $(FLOORPLAN)
 scan: $(SCAN)
 pdn: $(PDN)
 place: $(PLACE)
+scan-stitch: $(STITCH)
+cts: $(CTS)
 groute: $(GROUTE)
+droute: $(DROUTE)
+final: $(FINAL) $(GDS)
+gds: $(GDS)
+layout-picture: runs/layout.png
 
 # Each stage keeps a hash of everything it reads in inputs.sha, rewritten
 # only when the hash changes. A stage therefore reruns when the content of
@@ -82,11 +94,65 @@ $(PLACE): $(BUILD)/place/inputs.sha
 	$(call run_openroad,place)
 	@cat $(@D)/timing.rpt | head -8
 
-$(BUILD)/groute/inputs.sha: $(PLACE) FORCE
-	$(call hash_inputs,,$(COMMON) flow/groute.tcl $(PLACE))
+$(BUILD)/scan_stitch/inputs.sha: $(PLACE) FORCE
+	$(call hash_inputs,,$(COMMON) flow/scan_stitch.tcl $(SDC) $(PLACE))
+
+$(STITCH): $(BUILD)/scan_stitch/inputs.sha
+	$(call run_openroad,scan_stitch)
+	@grep '^chain' $(@D)/scan_stitch.log
+	@head -4 $(@D)/timing.rpt
+
+$(BUILD)/cts/inputs.sha: $(STITCH) FORCE
+	$(call hash_inputs,,$(COMMON) flow/cts.tcl $(SDC) $(STITCH))
+
+$(CTS): $(BUILD)/cts/inputs.sha
+	$(call run_openroad,cts)
+	@head -4 $(@D)/timing.rpt
+
+$(BUILD)/groute/inputs.sha: $(CTS) FORCE
+	$(call hash_inputs,,$(COMMON) flow/groute.tcl $(SDC) $(CTS))
 
 $(GROUTE): $(BUILD)/groute/inputs.sha
 	$(call run_openroad,groute)
+	@grep -A10 'Final congestion report' $(@D)/groute.log | tail -3
+	@head -4 $(@D)/timing.rpt
+
+$(BUILD)/droute/inputs.sha: $(GROUTE) FORCE
+	$(call hash_inputs,,$(COMMON) flow/droute.tcl $(SDC) $(GROUTE))
+
+$(DROUTE): $(BUILD)/droute/inputs.sha
+	$(call run_openroad,droute)
+	@grep -E 'DRT-0199|Number of violations' $(@D)/droute.log | tail -2
+	@grep -i 'net violations' $(@D)/antenna.rpt || true
+
+$(BUILD)/final/inputs.sha: $(DROUTE) FORCE
+	$(call hash_inputs,,$(COMMON) flow/final.tcl $(SDC) $(DROUTE))
+
+$(FINAL): $(BUILD)/final/inputs.sha
+	$(call run_openroad,final)
+	@head -4 $(@D)/timing.rpt
+
+# GDS streamed by KLayout from the final DEF, with the kit's layouts
+KIT_REF  = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+           $(foreach size,1024x64 512x64 64x64,$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+KIT_GDS  = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+           $(foreach size,1024x64 512x64 64x64,$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_$(size)_c2_bm_bist.gds)
+KIT_MAP  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+$(GDS): $(FINAL) flow/gds.py
+	@echo "gds: klayout -zz -r flow/gds.py"
+	@klayout -zz -r flow/gds.py -rd top=$(DESIGN) -rd def_file=$(BUILD)/final/$(DESIGN).def \
+	  -rd gds_file=$@.partial -rd map_file=$(KIT_MAP) -rd lef_files="$(KIT_LEFS)" \
+	  -rd cell_gds_files="$(KIT_GDS)" > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	@mv $@.partial $@
+	@tail -1 $(BUILD)/final/gds.log
+
+runs/layout.png: $(GDS) flow/layout_picture.py
+	@echo "layout picture: klayout -zz -r flow/layout_picture.py"
+	@klayout -zz -r flow/layout_picture.py -rd gds_file=$(GDS) -rd png_file=$@ \
+	  -rd layer_properties=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp > $(BUILD)/final/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/picture.log; exit 1; }
 
 # Checks and measures, run every time they are asked for
 check-floorplan: $(PLACE)
@@ -94,6 +160,12 @@ check-floorplan: $(PLACE)
 
 channel-routing: $(GROUTE)
 	@CHANNEL_DB=$(GROUTE) CHANNEL_GUIDES=$(BUILD)/groute/$(DESIGN).guide $(OPENROAD) scripts/channel_routing.tcl
+
+clock-tree: $(FINAL)
+	@CLOCK_TREE_DB=$(FINAL) CLOCK_TREE_SPEF=$(BUILD)/final/$(DESIGN).slow.spef $(OPENROAD) scripts/clock_tree.tcl
+
+band-wires: $(FINAL)
+	@BAND_DB=$(FINAL) $(OPENROAD) scripts/band_wires.tcl
 
 utilization: $(SCAN)
 	@UTILIZATION_DB=$(SCAN) $(OPENROAD) scripts/utilization.tcl
@@ -109,6 +181,7 @@ synth-units: FORCE
 ci-flow: place check-floorplan
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/groute $(BUILD)/synth-units
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan_stitch \
+	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/final $(BUILD)/synth-units
 
 include tests/tests.mk

@@ -13,8 +13,9 @@ its targets by ``scripts/check_floorplan.tcl``.
 Figures marked P1 come from one run of the full design: the RTL of commit
 ``ded77e5``, ``H_TAPS`` = 4, the flow as it stands in this tree, ``make
 ci-flow`` followed by ``make channel-routing``. Earlier runs on the way to
-this flow are mentioned where they decided something. Nothing after
-placement has been run.
+this flow are mentioned where they decided something. The stages after
+placement (scan chains, clock tree, routing) were first run at ``H_TAPS`` =
+2 and are recorded in ``runs/``.
 
 .. code-block:: text
 
@@ -215,6 +216,13 @@ evenly. The units are not fenced into their channels. Soft blockages, 15.12
 um deep and as wide as the channel, close the twelve mouths where VW and VE
 open into S, C2 and C1, so that the routes that turn there find room.
 
+The pocket holds only CS_V's port. It opens only to the east, into VW, so a
+cell deep inside it reaches S or C2 by a detour of up to 1.6 mm, and the
+first global route overflowed over both coefficient stores. A hard
+placement blockage therefore covers the pocket's rows except the two under
+CS_V, which take that store's capture flip-flops, tie cells and hold
+buffers. At ``H_TAPS`` = 2 the pocket then reads 10.7% and S 60.2%.
+
 
 Pins
 ----
@@ -260,14 +268,17 @@ south edge for that route and its repeaters.
 
 * A hard placement blockage covers the band, so it holds no cells. Its rows
   and rails stay, for revision B's repeaters.
-* Routing blockages on Metal3 and Metal5 cover it, so that revision A's
-  router leaves both layers free there. Metal2 and Metal4 cross it, since
-  every south pin must.
+* Routing blockages on Metal3 and Metal5 cover it, from the die's south
+  edge up, so that revision A's router leaves both layers free there.
+* Routing blockages on Metal2 and Metal4 cover it too, except in two
+  corridors that reach 20 um beyond each group of south pins (619 to 1029
+  um and 2387 to 2588 um). Every south pin's net crosses the band in its
+  corridor, and no other net, clock nets above all, can enter it.
 * No Metal5 strap enters it. The only Metal5 shapes there are the landing
   pads of the rails' via stacks up to TopMetal1.
 
-The clock tree must also stay out of the band. That is for the clock tree
-stage and is not checked yet.
+``make band-wires`` measures the Metal3 and Metal5 wire in the band and
+every clock-net shape in it on the routed database, and fails on any.
 
 
 Power grid
@@ -304,17 +315,27 @@ The plan drew the Metal5 straps over the whole core. They stand over the
 macros only, because Metal5 runs parallel to the rails and can't connect to
 them, and pdngen, which takes a core grid's layers as a stack, then reports
 every channel as unconnected and stops. Over the channels Metal5 stays free
-for signals. Strap widths and pitches are a first choice. The static IR
-drop has not been analysed.
+for signals, and the channels need it: after the clock tree, global routing
+uses 60% of Metal3 and most of the channels' Metal5. Over the macros the
+straps take about a quarter of the tracks, which leaves Metal5 there to the
+east-west nets that cross a macro column. Strap widths and pitches are a
+first choice. The static IR drop has not been analysed.
 
 
 Clocking and crossings
 ----------------------
 
-``clk`` (10.0 ns) and ``vid_clk`` (13.468 ns) enter at the north edge. The
-plan has the core tree rooted at the north pin and running down VW and VE
-with at most 8 sinks a leaf. The tree is built in a later stage. Before it,
-timing uses ideal clocks.
+``clk`` (10.0 ns) and ``vid_clk`` (13.468 ns) enter at the north edge. Both
+trees root at their north pins, reach the channels through the strip above
+row A, and run down VW and VE, since no upright wire can cross a macro. The
+leaves take at most 8 sinks, the library's fanout limit, and the trunks
+have a buffer every 300 um. The tree builder puts the SRAM clock pins and
+the clock gates on a tree of their own and balances it against the
+registers'. After it, ``flow/cts.tcl`` delays each leaf whose sinks are
+more than 0.40 ns (``clk``) or 0.15 ns (``vid_clk``) ahead of the clock's
+latest sink by one buffer. ``scripts/clock_tree.tcl`` measures insertion
+delay and skew at the slow corner and fails above 3.0 ns and 0.6 ns;
+``runs/cts_tree.rst`` has the figures.
 
 The two clocks are asynchronous, and only the video FIFO crosses between
 them. ``constraints/mirbat_scl.sdc`` bounds each crossing by its source
@@ -398,19 +419,32 @@ Every SRAM read, from the macro's clock to its capture flip-flop:
      - 3.86, 3.84
 
 
-Global routing of the channels
-------------------------------
+Routing
+-------
 
-Global routing of the P1 placement (FastRoute, a third of each layer left to
-detailed routing, the clock net left out) ends with 6,860 overflows, and
-6,131 of them lie over the macros. FastRoute closes Metal5 over a macro whose
-obstructions reach Metal4. A two-cell test showed it: a net across a 1024x64
-SRAM went 330 um around it on Metal3, and went straight over on Metal5 once
-the macro's Metal4 obstructions were left out of a copy of its LEF. Those
-overflows are therefore pessimistic. The macros have no Metal5
-obstructions, so detailed routing should find Metal5 free over them, but it
-has not been run. OpenROAD's other global router (CUGR) routed the test
-straight over, but crashed on the full design.
+Signals use Metal2 to Metal5 in global routing and Metal1 to Metal5 in
+detailed routing. Over the macros only Metal5 is free, and it runs east to
+west, so every north-south net uses VW or VE, and an east-west net may
+cross a macro column on Metal5.
+
+FastRoute closes the layer above each obstruction of a macro (a master of
+class BLOCK), so the SRAMs' Metal4 obstructions closed Metal5 over all of
+them, and the first global route of P1 ended with 6,860 overflows, 6,131 of
+them over the macros. ``flow/groute.tcl`` therefore lets the router read
+the SRAM masters as CORE, whose obstructions close only their own layer,
+covers each macro's Metal4 with a routing obstruction of its own (the
+router does not count the supply bars between the Metal4 obstructions),
+and undoes both before the database is saved. The cover leaves out the
+gcell that holds the macro's pins. The gcell grid starts 2.4 um up, so
+that the strip between row A and the north pins is a gcell row of its
+own. ``runs/groute_sram_metal5.rst`` and ``runs/groute_pocket.rst`` record
+how this was found.
+
+Global routing must end without overflow, or the stage stops. It keeps
+back 30% of Metal2 for pin access and less of the upper layers (15% of
+Metal3, 10% of Metal4, 5% of Metal5), routes the clock nets with the rest,
+and orders nets without timing, since with timing each congestion round
+took a minute.
 
 R12 asks for Metal2 and Metal4 in VW and VE. ``make channel-routing``
 counts, in each 7.2 um gcell row of the channel, the nets with a route guide

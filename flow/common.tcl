@@ -110,3 +110,21 @@ proc tie_groups {master_name port groups prefix} {
   }
   return $index
 }
+
+# Latest rising arrival of a clock at a register's clock pin, slow corner
+proc clock_arrival {pin clock} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ slow \S+ (\S+) \^ } [$path tag] -> name] || $name ne $clock} {
+      continue
+    }
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}

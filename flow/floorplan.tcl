@@ -137,6 +137,16 @@ foreach x [list [expr {$west_x + $macro_width}] [expr {$middle_x + $macro_width}
   }
 }
 
+# The pocket between the coefficient stores opens only to the east, into
+# VW, so a cell placed deep inside it reaches S or C2 through that mouth
+# by a detour of up to 1.6 mm. Global routing overflowed there and across
+# both stores. The pocket therefore keeps only its two rows under CS_V, for
+# that store's port, and the rows below are blocked.
+set pocket_top [expr {$margin_y + floor(($store_v - 4.0 - $margin_y) / $row_height) * $row_height - 2 * $row_height}]
+odb::dbBlockage_create $block \
+  [ord::microns_to_dbu $west_x] [ord::microns_to_dbu [expr {$store_h + $store_height}]] \
+  [ord::microns_to_dbu [expr {$west_x + $macro_width}]] [ord::microns_to_dbu $pocket_top]
+
 # Pins. South, west to east: revision B's reserve, video in, AXI4, tile
 # stream. North: clocks, resets, test and status over the middle column.
 set pin_pitch 2.40

@@ -1,18 +1,115 @@
-# Global routing of the placed design, for the channel report
+# Global routing, antenna repair and timing with global-route parasitics
 source flow/common.tcl
 
-open_stage place
+open_stage cts
+set block [ord::get_db_block]
+set_parasitics
+set ::clock_tree_built 1
+read_constraints func
+set_flow_dont_use
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# A third of each layer is left to detailed routing and pin access
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
+# Share of each layer left to detailed routing. Metal2 keeps the most,
+# since every cell pin is reached through it, and Metal4 and Metal5 the
+# least, since they serve only wires. With a third kept on every layer,
+# VW and VE beside row E and the top of S ran out of tracks once the tree
+# and the hold buffers were in.
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.05
 
-# The clock net is left out, since the tree is built later. Note that this
-# router also closes Metal5 over the SRAMs, the layer above their Metal4
-# obstructions, so its overflow over the macros is pessimistic.
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-  -skip_large_fanout_nets 1000 \
-  -guide_file $build/groute/$design.guide \
+# The router closes the layer above every obstruction of a BLOCK master, so
+# the SRAMs' Metal4 obstructions shut Metal5 over them, although the macros
+# leave it free, and every east-west net went round a macro column. While
+# this session routes, the SRAM masters read as CORE, whose obstructions
+# close only their own layer. Their Metal4 is then closed by a cover of our
+# own, because the router does not count the supply bars that fill the
+# gaps between the obstructions. The cover leaves out the gcell that holds
+# the pins and reaches into the macro, since the router would otherwise
+# close every way out of it. Both are undone before the database is saved.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set gcell [ord::microns_to_dbu 7.2]
+set origin [ord::microns_to_dbu 2.4]
+set sram_masters {}
+set covers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {$master ni $sram_masters} {
+    lappend sram_masters $master
+  }
+  set box [$inst getBBox]
+  set y1 [$box yMin]
+  set y2 [$box yMax]
+  if {[$inst getOrient] eq "R0"} {
+    set y1 [expr {$origin + int(ceil(double($y1 - $origin) / $gcell)) * $gcell}]
+  } else {
+    set y2 [expr {$origin + int(floor(double($y2 - $origin) / $gcell)) * $gcell}]
+  }
+  lappend covers [odb::dbObstruction_create $block $metal4 [$box xMin] $y1 [$box xMax] $y2]
+}
+
+proc sram_masters_as {type} {
+  foreach master $::sram_masters {
+    $master setType $type
+  }
+}
+
+# The grid starts 2.4 um up, so that a gcell edge lies just above row A and
+# the strip between it and the north pins is a gcell row of its own. Timing
+# is left out of the net order: with it, each congestion round took a
+# minute instead of a few seconds.
+sram_masters_as CORE
+global_route -grid_origin [list 0 $origin] -congestion_iterations 100 -critical_nets_percentage 0 -verbose \
   -congestion_report_file $build/groute/congestion.rpt
 
+# Antennas, from the global routes, by jumpers to a higher layer only.
+# Diodes need detailed placement, which fails while the SRAM masters read
+# as CORE, so they are left to the detailed-routing stage.
+repair_antennas sg13g2_antennanp -jumper_only -iterations 5 -ratio_margin 20
+
+# Repair with global-route parasitics. The routes to the pocket and across
+# the channels are far longer than the placer's estimates, so long nets
+# need buffers and some paths resizing. Detailed placement runs with the
+# SRAM masters read as BLOCK again, since it fails on a CORE macro.
+proc legalize_and_reroute {} {
+  global_route -start_incremental
+  sram_masters_as BLOCK
+  detailed_placement
+  sram_masters_as CORE
+  global_route -end_incremental
+}
+
+estimate_parasitics -global_routing
+set mode_pins [get_ports {test_mode scan_en}]
+unset_case_analysis $mode_pins
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $mode_pins
+legalize_and_reroute
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+legalize_and_reroute
+
+estimate_parasitics -global_routing
+report_wns -max > $build/groute/timing.rpt
+report_tns -max >> $build/groute/timing.rpt
+report_wns -min >> $build/groute/timing.rpt
+report_tns -min >> $build/groute/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/groute/timing.rpt
+report_checks -path_delay max -group_path_count 10 -format end >> $build/groute/timing.rpt
+report_checks -path_delay min -group_path_count 10 -format end >> $build/groute/timing.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3 > $build/groute/paths.rpt
+report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} -digits 3 >> $build/groute/paths.rpt
+write_guides $build/groute/$design.guide
+
+sram_masters_as BLOCK
+foreach cover $covers {
+  odb::dbObstruction_destroy $cover
+}
+global_connect
 save_stage groute

@@ -47,10 +47,50 @@ pdngen
 # Revision B's band: no Metal3 or Metal5 signal wires in revision A. The
 # blockages come after the grid, because pdngen drops any via that meets
 # one, and the band's rails keep their via stacks for revision B's cells.
+# They reach down to the die edge, since the margin below the core is part
+# of B's route too.
 set core [$block getCoreArea]
+set die [$block getDieArea]
+set band_top [expr {[$core yMin] + [ord::microns_to_dbu $band_height]}]
 foreach layer {Metal3 Metal5} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-    [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + [ord::microns_to_dbu $band_height]}]
+    [$die xMin] [$die yMin] [$die xMax] $band_top
 }
+
+# Metal2 and Metal4 cross the band only where the south pins are, so that
+# no other net, clock nets above all, runs through it. Each group of pins
+# keeps a corridor 20 um wider than itself on either side.
+set corridor [ord::microns_to_dbu 20.0]
+set pins {}
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  if {[$box yMin] == [$die yMin]} {
+    lappend pins [$box xMin] [$box xMax]
+  }
+}
+set pins [lsort -integer $pins]
+set openings {}
+set start [lindex $pins 0]
+set end [lindex $pins 1]
+foreach {x1 x2} [lrange $pins 2 end] {
+  if {$x1 - $end > 2 * $corridor} {
+    lappend openings [expr {$start - $corridor}] [expr {$end + $corridor}]
+    set start $x1
+  }
+  set end [expr {max($end, $x2)}]
+}
+lappend openings [expr {$start - $corridor}] [expr {$end + $corridor}]
+
+foreach layer {Metal2 Metal4} {
+  set x [$die xMin]
+  foreach {open_x1 open_x2} $openings {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      $x [$die yMin] $open_x1 $band_top
+    set x $open_x2
+  }
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    $x [$die yMin] [$die xMax] $band_top
+}
+puts "band corridors for the south pins: [llength $openings] edges at [lmap x $openings {ord::dbu_to_microns $x}]"
 
 save_stage pdn

@@ -22,6 +22,8 @@ buffer_ports -inputs -outputs
 # capture flip-flops are placed at its pins before anything else: in pin
 # order along the nearest free rows, held there and kept at their size
 # until legalization, since resizing them in place would make overlaps.
+# The tie cells that serve only this macro's pins join them. Left to the
+# placer, CS_V's went to S, and their nets had to climb VW into the pocket.
 set captures {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
@@ -30,14 +32,22 @@ foreach macro [$block getInsts] {
   set bbox [$macro getBBox]
   set flops {}
   foreach iterm [$macro getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+    if {[$iterm getNet] eq "NULL"} {
       continue
     }
-    foreach load [[$iterm getNet] getITerms] {
-      set flop [$load getInst]
-      if {[[$load getMTerm] getName] eq "D" && [string match "*.rdata*" [$flop getName]]} {
-        lappend flops [list [[$iterm getBBox] xMin] $flop]
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]]} {
+      foreach load [[$iterm getNet] getITerms] {
+        set flop [$load getInst]
+        if {[[$load getMTerm] getName] eq "D" && [string match "*.rdata*" [$flop getName]]} {
+          lappend flops [list [[$iterm getBBox] xMin] $flop]
+        }
       }
+      continue
+    }
+    set others [lmap other [[$iterm getNet] getITerms] {expr {[$other getInst] eq $macro ? [continue] : [$other getInst]}}]
+    if {[llength $others] == 1 && [[[lindex $others 0] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}
+        && [lsearch -exact -index 1 $flops [lindex $others 0]] < 0} {
+      lappend flops [list [[$iterm getBBox] xMin] [lindex $others 0]]
     }
   }
 

@@ -5,8 +5,9 @@
 read_db $::env(CHANNEL_DB)
 set block [ord::get_db_block]
 
-# Global routing leaves this share of each layer to detailed routing
-set adjustment 0.3
+# Global routing leaves this share of each layer to detailed routing, as
+# flow/groute.tcl sets it
+array set adjustment {Metal2 0.30 Metal4 0.10}
 set pitch 0.48
 
 proc macro_box {block wrapper} {
@@ -64,8 +65,8 @@ set failed 0
 puts [format "%-8s %-7s %7s %8s %7s %7s %10s %9s" channel layer tracks capacity peak "peak %" "mean %" overflow]
 foreach {channel x1 x2} $channels {
   set tracks [expr {int(floor([ord::dbu_to_microns [expr {$x2 - $x1}]] / $pitch))}]
-  set capacity [expr {int(floor($tracks * (1 - $adjustment)))}]
   foreach layer {Metal2 Metal4} {
+    set capacity [expr {int(floor($tracks * (1 - $adjustment($layer))))}]
     array unset nets
     foreach box $boxes($layer) {
       lassign $box net bx1 by1 bx2 by2
@@ -102,6 +103,6 @@ foreach {channel x1 x2} $channels {
       [expr {100.0 * $peak / $tracks}] [expr {100.0 * $total / $rows / $tracks}] $overflow]
   }
 }
-puts [format "gcell %.2f um; use is the nets with a guide in a gcell row of the channel, capacity the tracks less %.0f%%" \
-  [ord::dbu_to_microns $gcell] [expr {100 * $adjustment}]]
+puts [format "gcell %.2f um; use is the nets with a guide in a gcell row of the channel, capacity the tracks less %.0f%% (Metal2) and %.0f%% (Metal4)" \
+  [ord::dbu_to_microns $gcell] [expr {100 * $adjustment(Metal2)}] [expr {100 * $adjustment(Metal4)}]]
 exit $failed

@@ -1,0 +1,36 @@
+# Final database, DEF and netlist, and timing at both corners from extracted parasitics
+source flow/common.tcl
+
+open_stage droute
+set block [ord::get_db_block]
+
+file mkdir $build/final
+write_db $build/final/$design.odb
+write_def $build/final/$design.def
+write_verilog $build/final/$design.v
+
+# Parasitics from the kit's extraction rules, maximum for the slow corner
+# and minimum for the fast one
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+define_process_corner -ext_model_index 0 X
+foreach {corner bound} {slow max fast min} {
+  extract_parasitics -ext_model_file $rules/ihp-sg13g2.$bound.magic.rules
+  write_spef $build/final/$design.$corner.spef
+}
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final/$design.$corner.spef
+}
+set ::clock_tree_built 1
+read_constraints func
+
+set reports $build/final
+report_wns -max > $reports/timing.rpt
+report_tns -max >> $reports/timing.rpt
+report_wns -min >> $reports/timing.rpt
+report_tns -min >> $reports/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/timing.rpt
+report_checks -path_delay max -group_path_count 10 -format end >> $reports/timing.rpt
+report_checks -path_delay min -group_path_count 10 -format end >> $reports/timing.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3 > $reports/paths.rpt
+report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} -digits 3 >> $reports/paths.rpt
