@@ -27,7 +27,7 @@ COMMON := flow/common.tcl
 SDC    := constraints/mirbat_scl.sdc
 
 .PHONY: all synth floorplan scan pdn place scan-stitch cts groute droute final gds check-floorplan channel-routing \
-        clock-tree band-wires layout-picture \
+        clock-tree band-wires r-inputs layout-picture \
         utilization synth-units ci-flow clean-flow FORCE
 
 all: place
@@ -166,6 +166,9 @@ clock-tree: $(FINAL)
 
 band-wires: $(FINAL)
 	@BAND_DB=$(FINAL) $(OPENROAD) scripts/band_wires.tcl
+
+r-inputs: $(FINAL)
+	@R_INPUTS_DB=$(FINAL) R_INPUTS_SPEF=$(BUILD)/final/$(DESIGN).slow.spef $(OPENROAD) scripts/r_inputs.tcl
 
 utilization: $(SCAN)
 	@UTILIZATION_DB=$(SCAN) $(OPENROAD) scripts/utilization.tcl

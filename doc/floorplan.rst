@@ -440,11 +440,13 @@ that the strip between row A and the north pins is a gcell row of its
 own. ``runs/groute_sram_metal5.rst`` and ``runs/groute_pocket.rst`` record
 how this was found.
 
-Global routing must end without overflow, or the stage stops. It keeps
-back 30% of Metal2 for pin access and less of the upper layers (15% of
-Metal3, 10% of Metal4, 5% of Metal5), routes the clock nets with the rest,
-and orders nets without timing, since with timing each congestion round
-took a minute.
+Global routing keeps back 30% of Metal2 for pin access and less of the
+upper layers (15% of Metal3, 10% of Metal4, 5% of Metal5), routes the clock
+nets with the rest, and orders nets without timing, since with timing each
+congestion round took a minute. Its first route ends without overflow.
+Timing is then repaired with the global routes' parasitics, and the
+design is routed again; that second route leaves single overflows at the
+pin edge of row E, where the SRAMs' hold buffers crowd the top of S.
 
 R12 asks for Metal2 and Metal4 in VW and VE. ``make channel-routing``
 counts, in each 7.2 um gcell row of the channel, the nets with a route guide
@@ -482,5 +484,19 @@ overflow is the use above it, summed over the rows (P1):
 
 The channels' Metal2 carries the local wiring of the cells placed in them,
 while Metal4 stays three quarters empty on average, so the overflow is one
-of layer assignment rather than of width. The report fails on it, and R12
-stays open until routing after the clock tree shows where it settles.
+of layer assignment rather than of width.
+
+After the tree, at ``H_TAPS`` = 2 and with the layer shares above, the
+report reads as below (it now takes each layer's capacity as the router
+keeps it). Its count includes every net with a pin in the row, so it
+fails on Metal2, while the router's own count of overflowed edges in VW
+is 3 of the second route's 53, and none in VE. Only bits 39:0 of the R
+data have nets at all, since bits 63:40 are unread.
+
+.. code-block:: text
+
+   channel  layer    tracks capacity    peak  peak %     mean %  overflow
+   VW       Metal2      270      189     216   80.0%      50.8%       177
+   VW       Metal4      270      243     244   90.4%      44.2%         1
+   VE       Metal2      270      189     220   81.5%      47.8%       151
+   VE       Metal4      270      243     227   84.1%      38.9%         0

@@ -26,7 +26,10 @@ result.dbu = layout.dbu
 result_top = result.create_cell(top)
 result_top.copy_tree(top_cell)
 
-empty = [cell.name for cell in result.each_cell() if cell.is_empty()]
+# The SRAM layouts hold a few empty cells of their own, so only the cells
+# that the DEF places are held to having a layout
+placed = {result.cell(index) for index in result_top.each_child_cell()}
+empty = sorted(cell.name for cell in placed if cell.is_empty())
 orphans = [cell.name for cell in result.each_cell() if cell.name != top and cell.parent_cells() == 0]
 for name in empty:
     print(f"ERROR cell {name} has no layout")

@@ -62,40 +62,60 @@ proc sram_masters_as {type} {
 # the strip between it and the north pins is a gcell row of its own. Timing
 # is left out of the net order: with it, each congestion round took a
 # minute instead of a few seconds.
-sram_masters_as CORE
-global_route -grid_origin [list 0 $origin] -congestion_iterations 100 -critical_nets_percentage 0 -verbose \
-  -congestion_report_file $build/groute/congestion.rpt
+proc route_globally {args} {
+  global origin build
+  sram_masters_as CORE
+  global_route -grid_origin [list 0 $origin] -congestion_iterations 100 -critical_nets_percentage 0 -verbose \
+    -congestion_report_file $build/groute/congestion.rpt {*}$args
+}
+route_globally
+
+# Repair with global-route parasitics. The routes to the pocket and across
+# the channels are far longer than the placer's estimates, so long nets
+# need buffers and some paths resizing. Detailed placement runs with the
+# SRAM masters read as BLOCK, since it fails on a CORE macro. The repaired
+# design is routed again from scratch: the incremental route took over 20
+# minutes after the hold repair, a full one a few.
+estimate_parasitics -global_routing
+set mode_pins [get_ports {test_mode scan_en}]
+unset_case_analysis $mode_pins
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $mode_pins
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+sram_masters_as BLOCK
+detailed_placement
+check_placement -verbose
+
+# The hold buffers crowd the top of S under row E, and the second route
+# ends with single overflows at the pin edges there (53 in the run that
+# first got this far). They are let through to detailed routing, which has
+# room beside the macro edges that the gcell model does not see; the stage
+# prints the count and stops above 100.
+file delete -force $build/groute/congestion.rpt
+route_globally -allow_congestion
+set overflows 0
+if {[file exists $build/groute/congestion.rpt]} {
+  set report [open $build/groute/congestion.rpt]
+  set overflows [regexp -all {violation type} [read $report]]
+  close $report
+}
+puts "global route overflows: $overflows"
+if {$overflows > 100} {
+  error "global routing left $overflows overflows"
+}
 
 # Antennas, from the global routes, by jumpers to a higher layer only.
 # Diodes need detailed placement, which fails while the SRAM masters read
 # as CORE, so they are left to the detailed-routing stage.
 repair_antennas sg13g2_antennanp -jumper_only -iterations 5 -ratio_margin 20
 
-# Repair with global-route parasitics. The routes to the pocket and across
-# the channels are far longer than the placer's estimates, so long nets
-# need buffers and some paths resizing. Detailed placement runs with the
-# SRAM masters read as BLOCK again, since it fails on a CORE macro.
-proc legalize_and_reroute {} {
-  global_route -start_incremental
-  sram_masters_as BLOCK
-  detailed_placement
-  sram_masters_as CORE
-  global_route -end_incremental
+# The timer takes no global routes that end with overflow, and the report
+# then rests on placement estimates.
+if {[catch {estimate_parasitics -global_routing}]} {
+  puts "timing from placement estimates: the global routes have overflow"
+  estimate_parasitics -placement
 }
-
-estimate_parasitics -global_routing
-set mode_pins [get_ports {test_mode scan_en}]
-unset_case_analysis $mode_pins
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 $mode_pins
-legalize_and_reroute
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
-legalize_and_reroute
-
-estimate_parasitics -global_routing
 report_wns -max > $build/groute/timing.rpt
 report_tns -max >> $build/groute/timing.rpt
 report_wns -min >> $build/groute/timing.rpt

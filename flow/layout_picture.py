@@ -13,8 +13,8 @@ view.set_config("text-visible", "false")
 
 # Cells inside the SRAMs and standard cells are drawn as their outlines only
 view.max_hier_levels = 1
-view.zoom_fit()
-box = view.box()
+box = view.cellview(0).layout().top_cell().dbbox()
+view.zoom_box(box)
 width = 1000
 height = int(width * box.height() / box.width())
 view.save_image(png_file, width, height)

@@ -2,11 +2,12 @@ Runs
 ====
 
 Each row is a run that decided something; its record is the file named.
-Figures are at the slow corner with placement estimates unless the row says
-otherwise. The picture ``placement.png`` shows the placement after the clock
-tree (standard-cell outlines in magenta, made by ``flow/placement_picture.py``
-from the DEF of ``build/cts/mirbat_scl.odb``): rows A to E of SRAMs, with
-the channels C1, C2 and S between them and VW and VE between the columns.
+Figures are at the slow corner (setup) and at both corners (hold), with
+placement estimates unless the row says otherwise. Cell area is the
+standard cells' area. The picture ``placement.png`` shows the placement
+after the clock tree (standard-cell outlines in magenta, made by
+``flow/placement_picture.py`` from the DEF of ``build/cts/mirbat_scl.odb``),
+and ``layout.png`` the routed layout from the GDS (``make layout-picture``).
 
 .. list-table::
    :header-rows: 1
@@ -31,43 +32,82 @@ the channels C1, C2 and S between them and VW and VE between the columns.
      - ``synthesis_h_taps.rst``, ``groute_sram_metal5.rst``
    * - ``H_TAPS`` = 2, commit ``7a4a79d``
      - placement
-     - 0.00 (met)
+     - met
      - 0
      - -0.73 (no tree)
      - not run
      - not routed
      - 709,390 after scan
      - ``synthesis_h_taps.rst``
-   * - stitched placement, Metal5 opened over the SRAMs
+   * - stitched placement, SRAM masters read as CORE
      - global route
      - met
-     -
-     -
-     - 985, then 0
+     - 0
+     - -0.69 (no tree)
+     - 533, then 985 with Metal4 covers
      - not routed
      -
-     - ``groute_sram_metal5.rst``, ``groute_pocket.rst``
-   * - clock tree and repair
+     - ``groute_sram_metal5.rst``
+   * - pocket blocked, layers kept back 50/30/15/15%
+     - global route
+     - -0.37 at placement
+     - -1.09
+     - -0.75 (no tree)
+     - 53, 17, then 0
+     - not routed
+     -
+     - ``groute_pocket.rst``
+   * - first clock tree, buffers every 100 um
      - clock tree
-     - 0.00 (met)
+     - -0.03
+     - -0.07
+     - 0.00
+     - not run
+     - not routed
+     -
+     - ``cts_tree.rst`` (insertion 3.41 ns, skew 0.85 ns)
+   * - tree with 300 um trunks and leaf balancing
+     - clock tree
+     - met
      - 0
      - -0.01
-     -
+     - not run
      - not routed
      -
-     - ``cts_tree.rst``
-   * - global route after the tree
+     - ``cts_tree.rst`` (insertion 2.70 ns, skew 0.47 ns)
+   * - global route after the tree, timed, clock rules
+     - global route, stopped
+     -
+     -
+     -
+     - not converging
+     - not routed
+     -
+     - ``groute_after_cts.rst``
+   * - global route, untimed, tie cells at pins, band corridors
      - global route
-     -
-     -
-     -
+     - -5.78 (global routes)
+     - -45.21
+     - -0.73
      - 0
      - not routed
      -
      - ``groute_after_cts.rst``
-
-The clock tree check (``scripts/clock_tree.tcl``) on the tree's database
-reads clk insertion 2.704 ns and skew 0.468 ns over 6,291 flip-flops and 16
-macros, vid_clk 1.302 ns and 0.093 ns (targets 3.0 and 0.6 ns). Detailed
-routing has not been run to the end, so no figure here comes from extracted
-parasitics.
+   * - repair with global routes, second route
+     - global route
+     - -0.047 before the second route
+     -
+     - +0.050 before the second route
+     - 53
+     - not routed
+     -
+     - ``groute_after_cts.rst``
+   * - repair with global routes, second route, detailed route unbounded
+     - detailed route, stopped
+     -
+     -
+     -
+     - 53
+     - 956 after 10 rounds
+     -
+     - ``droute.rst``

@@ -84,8 +84,60 @@ Metal5 most.
      -
      - 15 min
 
-The last runs left single overflows at the top of S beside the east end of
-TB_0 and on nets that the router took up into TB_0 to reach the Metal5
-above it. The band corridors (Metal2 and Metal4 blocked in revision B's
-band outside the south pins' corridors) came in at the same time, after
-one of the runs had routed a clock leaf through the band.
+   * - Metal3 and Metal5 kept back less
+     - 30/15/10/5
+     - 0
+     - 4.68
+     - 42 s
+
+The band corridors (Metal2 and Metal4 blocked in revision B's band
+outside the south pins' corridors) came in after one of the runs had
+routed a clock leaf through the band.
+
+Repair with the global routes
+-----------------------------
+
+The route without overflow read far worse timing than the placement
+estimates had:
+
+.. code-block:: text
+
+   wns max -5.78
+   tns max -45.21
+   wns min -0.73
+   u_config.u_cs_v.u_macro/A_DIN[7]        0.60    3.40   -2.80 (VIOLATED)
+
+The nets between S and the pocket, and the buffer trees that repair had
+built on them at placement, are routed through VW and the pocket's mouth,
+up to 1.6 mm, where the placer had counted the 60 um across CS_H. The
+stage therefore repairs slew, capacitance, setup and hold with the global
+routes' parasitics and routes the design again. Two ways of rerouting
+failed first: antenna repair with diodes, and the incremental route after
+detailed placement, both of which need the SRAM masters read as BLOCK
+while the router needs them as CORE (detailed placement stopped on
+``u_config.u_cs_v.u_macro``, and the incremental route ran over 20
+minutes and was stopped). The repaired design is now routed again from
+scratch, and antennas get only jumpers at this stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - electrical repair
+     - 87 slew and 57 capacitance violations, 163 buffers in 119 nets
+   * - setup repair, after the electrical repair
+     - 65 endpoints, -1.50 ns to -0.047 ns (46 resized, 36 buffers)
+   * - hold repair, at both corners
+     - 773 endpoints, -0.73 ns to +0.050 ns (156 buffers)
+   * - second route, 100 rounds
+     - 53 overflows, 40 on Metal4, mostly at the pin edge of row E
+   * - antenna jumpers
+     - 239 violations, 132 left for diodes after detailed routing
+
+Two of these runs stopped at the end and cost a full rerun each: the
+first gate allowed five overflows, and the timer refuses global routes
+that end with overflow (EST-0005), so the report now falls back to
+placement estimates. The 53 overflows went on to detailed routing, against
+the rule that global routing must be clean first; the time left no third
+round of placement changes for the top of S.

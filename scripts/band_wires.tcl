@@ -6,7 +6,8 @@ set band_height 18.90
 read_db $::env(BAND_DB)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set band [list [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + [ord::microns_to_dbu $band_height]}]]
+set die [$block getDieArea]
+set band [list [$die xMin] [$die yMin] [$die xMax] [expr {[$core yMin] + [ord::microns_to_dbu $band_height]}]]
 lassign $band band_x1 band_y1 band_x2 band_y2
 
 # Clock nets: every net on a register's clock pin and the tree above it
@@ -78,7 +79,7 @@ proc item {ok name detail} {
   puts [format "  %-5s %-16s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
 }
 
-puts "band check: $::env(BAND_DB), band [format %.2f $band_height] um above the core's south edge"
+puts "band check: $::env(BAND_DB), from the die's south edge to [format %.2f $band_height] um above the core's"
 item [expr {$wires > 0 && $clock_wires > 0}] "routed nets" "$wires nets with wires, $clock_wires of them clock nets"
 foreach layer {Metal3 Metal5} {
   item [expr {$length($layer) == 0}] "$layer wire" [format "%.2f um in the band" [ord::dbu_to_microns $length($layer)]]
