@@ -1,5 +1,6 @@
 # Mirbat-SCL implementation flow
 
+SHELL        := bash
 DESIGN       := mirbat_scl
 H_TAPS       ?= 2
 ABC_DELAY_PS ?= 10000
@@ -28,7 +29,7 @@ SDC    := constraints/mirbat_scl.sdc
 
 .PHONY: all synth floorplan scan pdn place scan-stitch cts groute droute final gds check-floorplan channel-routing \
         clock-tree band-wires r-inputs layout-picture \
-        utilization synth-units ci-flow clean-flow FORCE
+        utilization synth-units ci-flow clean-flow signoff own-checks FORCE
 
 all: place
 
@@ -177,6 +178,33 @@ synth-units: FORCE
 	@mkdir -p $(BUILD)/synth-units
 	@SYNTH_DIR=$(BUILD)/synth-units SYNTH_HIERARCHY=1 $(YOSYS) -q -l $(BUILD)/synth-units/synth.log -c flow/synth.tcl > /dev/null
 	@cat $(BUILD)/synth-units/units.txt
+
+# Sign-off: the whole flow to GDS, the signoff command over every check, and
+# our own checks. Each part runs whatever the one before it gave, and the
+# target fails at the end if signoff failed or any own check did.
+# SIGNOFF_ARGS=--record writes runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+OWN_CHECKS   := reset-xcheck scan-flush check-floorplan utilization channel-routing clock-tree band-wires r-inputs
+
+signoff: $(GDS)
+	@mkdir -p $(BUILD)/signoff
+	@signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_ARGS) \
+	  | tee $(BUILD)/signoff/$(DESIGN).log; echo $${PIPESTATUS[0]} > $(BUILD)/signoff/$(DESIGN).status
+	@$(MAKE) --no-print-directory own-checks; own=$$?; \
+	  test "$$(cat $(BUILD)/signoff/$(DESIGN).status)" = 0 && test $$own = 0
+
+own-checks: $(GDS)
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "own checks failed:$${failed:- none}"; test -z "$$failed"
+
+reset-xcheck:
+	@scripts/sim/reset_xcheck.sh
+
+scan-flush: $(FINAL)
+	@FLUSH_ODB=$(FINAL) FLUSH_DIR=$(BUILD)/sim/scan_flush scripts/sim/scan_flush.sh
 
 # CI: the flow through placement fails on a constraint that matches
 # nothing or a check_setup complaint (unconstrained endpoints among them),

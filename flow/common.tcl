@@ -100,7 +100,7 @@ proc tie_groups {master_name port groups prefix} {
   foreach group $groups {
     set name ${prefix}_$index
     set tie [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$tie findITerm $port] connect $net
     foreach term $group {
       $term disconnect

@@ -62,7 +62,7 @@ proc balance_leaves {clock spread rounds} {
       set name ${clock}_balance_${round}_$delayed
       insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
         -load_pins [get_pins [lmap sink $sinks {lindex $sink 1}]] \
-        -location $location -buffer_name $name -net_name $name
+        -location $location -buffer_name $name -net_name ${name}_net
       incr delayed
     }
     puts [format "leaf balancing of %s, round %d: latest sink %.3f ns, %d leaves delayed" $clock $round $latest $delayed]

@@ -4,6 +4,18 @@ source flow/common.tcl
 open_stage droute
 set block [ord::get_db_block]
 
+# A net that shares an instance's name makes the written netlist illegal
+# Verilog, which Yosys refuses.
+set clashes {}
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    lappend clashes [$net getName]
+  }
+}
+if {[llength $clashes]} {
+  error "[llength $clashes] nets share an instance's name, among them [lrange $clashes 0 4]"
+}
+
 file mkdir $build/final
 write_db $build/final/$design.odb
 write_def $build/final/$design.def
