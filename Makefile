@@ -213,6 +213,8 @@ ci-flow: place check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan_stitch \
-	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/final $(BUILD)/synth-units
+	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/final $(BUILD)/synth-units $(BUILD)/views
+
+include flow/views.mk
 
 include tests/tests.mk

@@ -111,6 +111,80 @@ beside their port flip-flops.
 Hand-off views
 --------------
 
-``make views`` builds the GDS, LEF, Liberty (slow, typical, fast), Verilog
-netlist, SPEF and SDC of the signed-off database. The status of each view is
-in the README.
+``make views`` writes the views into ``build/views/``, all of them from the
+final database (``build/final/mirbat_scl.odb``) of the run that
+``runs/README.rst`` names for the hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``mirbat_scl.gds``
+     - the layout, a copy of ``build/final/mirbat_scl.gds`` with the kit's
+       cell and SRAM layouts in place
+   * - ``mirbat_scl.lef``
+     - the abstract: outline, signal pins on Metal2 at the north and south
+       edges, ``VDD`` and ``VSS`` as pins on their TopMetal1 straps, and
+       Metal1 to TopMetal1 obstructed over the whole block, which leaves
+       TopMetal2 to the top
+   * - ``mirbat_scl.v``
+     - the netlist
+   * - ``mirbat_scl.pg.v``
+     - the netlist with the supply connections of every cell and SRAM, for
+       LVS at the top
+   * - ``mirbat_scl.slow.lib``, ``.typical.lib``, ``.fast.lib``
+     - timing models, one for each corner
+   * - ``mirbat_scl.slow.spef``, ``.typical.spef``, ``.fast.spef``
+     - extracted parasitics, one for each corner
+   * - ``mirbat_scl.sdc``
+     - the constraints of mode ``func``
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - SRAMs
+     - extraction rules of the kit
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - ``ihp-sg13g2.max.magic.rules``
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - ``ihp-sg13g2.nom.magic.rules``
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - ``ihp-sg13g2.min.magic.rules``
+
+The kit characterizes the SRAMs at all three corners, so no view rests on a
+typical-only SRAM model. Note that its fast SRAM library is at -55 C and the
+cells' at -40 C.
+
+The signal pins lie on the block's Metal2 tracks, which start at its origin
+with a pitch of 0.48 um. The block must therefore be placed with the x of its
+origin on a Metal2 track of the top.
+
+The timing models describe mode ``func``, with ``test_mode`` and ``scan_en``
+at 0. Each holds the clock-to-output delay of the outputs, the setup and hold
+of the inputs against ``clk`` or ``vid_clk``, and the earliest and latest
+insertion delay of both clocks. Tied outputs (``axi_araddr[8:0]``, for
+example), unused inputs, ``test_mode`` and ``scan_en`` have no arcs, and
+``VDD`` and ``VSS`` appear as plain input pins. The pin capacitances include
+the block's wire to the first cell. The SDC's driving cell is left out while
+the models are written, since the top times its own drivers into those
+capacitances, and the arcs carry no clock uncertainty or derate either. Each
+arc holds one delay, the latest at its corner, so hold at the top from the
+fast model is slightly optimistic. Where a hold margin at these ports is
+small, it should be checked with the netlist and the fast SPEF.
+
+``mirbat_scl.sdc`` is ``constraints/mirbat_scl.sdc`` in mode ``func``, read on
+the final database with its slow and fast SPEF and written out again by
+OpenROAD. The budgets above count from the register nearest each clock's
+mean arrival, which the written file names (``-reference_pin``), so it no
+longer needs the sign-off helper that the committed SDC sources. Mode
+``scan_shift`` has no timing model and is read from the committed SDC with
+``SIGNOFF_MODE=scan_shift``.

@@ -38,5 +38,8 @@ for name in orphans:
 if empty or orphans:
     raise SystemExit(1)
 
-result.write(gds_file)
+# The file is written under a temporary name, so its format is given
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+result.write(gds_file, save_options)
 print(f"GDS {gds_file}: {sum(1 for _ in result.each_cell())} cells")

@@ -36,6 +36,16 @@ what = "unread_input"
 names = ["axi_rdata[40]", "axi_rdata[41]", "axi_rdata[42]", "axi_rdata[43]", "axi_rdata[44]", "axi_rdata[45]", "axi_rdata[46]", "axi_rdata[47]", "axi_rdata[48]", "axi_rdata[49]", "axi_rdata[50]", "axi_rdata[51]", "axi_rdata[52]", "axi_rdata[53]", "axi_rdata[54]", "axi_rdata[55]", "axi_rdata[56]", "axi_rdata[57]", "axi_rdata[58]", "axi_rdata[59]", "axi_rdata[60]", "axi_rdata[61]", "axi_rdata[62]", "axi_rdata[63]"]
 reason = "field-store words carry a pixel pair in bits 39:0 and zero above, so the upper R data bits are not used"
 
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "the fetch counts the 64 beats of every burst itself, so the last-beat flag is not needed"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arid*", "axi_arlen*", "axi_arsize*", "axi_arburst*", "axi_arcache*", "axi_arprot*", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_araddr[8]", "tile_tdata[60]", "tile_tdata[61]", "tile_tdata[62]", "tile_tdata[63]"]
+reason = "every read is one aligned 512-byte INCR burst of 64 eight-byte beats with ID 0, and each tile beat carries two 30-bit pixels in bits 59:0"
+
 # A stall of one cycle per accumulator word: the live line can't wait (R3)
 [[fault]]
 patch = "tests/faults/vscale_word_stall.patch"
@@ -49,8 +59,8 @@ fails = "bench:run/test=workload"
 # Crossings between clk and vid_clk, all inside the video FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_video_fifo.wr_gray", "u_video_fifo.rd_gray"]
-reason = "Gray pointers of the video FIFO, one bit changes per step"
+from = ["u_video_fifo.wr_gray", "u_video_fifo.rd_gray", "u_video_fifo.wr_bin[4]_reg", "u_video_fifo.rd_bin[4]_reg"]
+reason = "Gray pointers of the video FIFO, one bit changes per step; synthesis merges each Gray pointer's top bit with the equal top bit of its binary count"
 
 [[crossing]]
 scheme = "synchroniser"
