@@ -28,6 +28,50 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Wide clock nets
+# The tree builder drives a gated clock of 16 registers from one buffer
+# without clustering, and the timer does not hold clock nets to the
+# fanout limit. Such a net's sinks are split, in order along its longer
+# side, into groups of eight behind a buffer each.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set sinks [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  if {[llength $sinks] <= 8} {
+    continue
+  }
+  set box [$net getTermBBox]
+  set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+  set ordered [lsort -integer -index 0 [lmap pin $sinks {list [lindex [[sta::sta_to_db_pin $pin] getAvgXY] $axis] $pin}]]
+  set group_size [expr {int(ceil([llength $ordered] / ceil([llength $ordered] / 8.0)))}]
+  set index 0
+  for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
+    set group [lmap item [lrange $ordered $first [expr {$first + $group_size - 1}]] {lindex $item 1}]
+    set x 0
+    set y 0
+    foreach pin $group {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set location [list [ord::dbu_to_microns [expr {$x / [llength $group]}]] [ord::dbu_to_microns [expr {$y / [llength $group]}]]]
+    set name clock_split_${split}_$index
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $group \
+      -location $location -buffer_name $name -net_name ${name}_net
+    incr index
+  }
+  incr split
+}
+puts "clock nets split by fanout: $split"
+foreach net [$block getNets] {
+  if {[string match *_split_* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+estimate_parasitics -placement
+
 # Leaf balancing
 # The tree builder leaves the leaves of one clock spread over 0.55 ns, and
 # its gated branches are balanced only coarsely. Each leaf whose earliest
