@@ -21,13 +21,14 @@ STITCH    := $(BUILD)/scan_stitch/$(DESIGN).odb
 CTS       := $(BUILD)/cts/$(DESIGN).odb
 GROUTE    := $(BUILD)/groute/$(DESIGN).odb
 DROUTE    := $(BUILD)/droute/$(DESIGN).odb
+ECO       := $(BUILD)/eco/$(DESIGN).odb
 FINAL     := $(BUILD)/final/$(DESIGN).odb
 GDS       := $(BUILD)/final/$(DESIGN).gds
 
 COMMON := flow/common.tcl
 SDC    := constraints/mirbat_scl.sdc
 
-.PHONY: all synth floorplan scan pdn place scan-stitch cts groute droute final gds check-floorplan channel-routing \
+.PHONY: all synth floorplan scan pdn place scan-stitch cts groute droute eco final gds check-floorplan channel-routing \
         clock-tree band-wires r-inputs layout-picture \
         utilization synth-units ci-flow clean-flow signoff own-checks FORCE
 
@@ -42,6 +43,7 @@ scan-stitch: $(STITCH)
 cts: $(CTS)
 groute: $(GROUTE)
 droute: $(DROUTE)
+eco: $(ECO)
 final: $(FINAL) $(GDS)
 gds: $(GDS)
 layout-picture: runs/layout.png
@@ -126,8 +128,20 @@ $(DROUTE): $(BUILD)/droute/inputs.sha
 	@grep -E 'DRT-0199|Number of violations' $(@D)/droute.log | tail -2
 	@grep -i 'net violations' $(@D)/antenna.rpt || true
 
-$(BUILD)/final/inputs.sha: $(DROUTE) FORCE
-	$(call hash_inputs,,$(COMMON) flow/final.tcl $(SDC) $(DROUTE))
+# The ECO stage extracts the routed design in a session of its own, since
+# extraction drops the router's patches from the database in memory
+$(BUILD)/eco/inputs.sha: $(DROUTE) FORCE
+	$(call hash_inputs,,$(COMMON) flow/extract.tcl flow/eco.tcl $(SDC) $(DROUTE))
+
+$(ECO): $(BUILD)/eco/inputs.sha
+	@echo "eco: $(OPENROAD) flow/extract.tcl flow/eco.tcl"
+	@EXTRACT_STAGE=droute $(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || { tail -30 $(@D)/extract.log; exit 1; }
+	$(call run_openroad,eco)
+	@cat $(@D)/before.rpt | head -4
+	@grep -E 'DRT-0199|Number of violations' $(@D)/eco.log | tail -1
+
+$(BUILD)/final/inputs.sha: $(ECO) FORCE
+	$(call hash_inputs,,$(COMMON) flow/final.tcl $(SDC) $(ECO))
 
 $(FINAL): $(BUILD)/final/inputs.sha
 	$(call run_openroad,final)
@@ -213,7 +227,7 @@ ci-flow: place check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan_stitch \
-	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/final $(BUILD)/synth-units $(BUILD)/views
+	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/eco $(BUILD)/final $(BUILD)/synth-units $(BUILD)/views
 
 include flow/views.mk
 

@@ -1,0 +1,123 @@
+# Timing and electrical repair on the routed database, with extracted parasitics
+source flow/common.tcl
+
+open_stage droute
+set block [ord::get_db_block]
+set_flow_dont_use
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/droute/$design.$corner.spef
+}
+set ::clock_tree_built 1
+read_constraints func
+
+set reports $build/eco
+file mkdir $reports
+proc report_summary {file} {
+  report_wns -max > $file
+  report_tns -max >> $file
+  report_wns -min >> $file
+  report_tns -min >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+report_summary $reports/before.rpt
+
+# The router works on the repairs from the start. The SRAM masters read as
+# CORE with Metal4 covers while it routes globally, as in groute.tcl, and
+# as BLOCK for detailed placement.
+remove_fillers
+set sram_masters {}
+set covers {}
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set gcell [ord::microns_to_dbu 7.2]
+set origin [ord::microns_to_dbu 2.4]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {$master ni $sram_masters} {
+    lappend sram_masters $master
+  }
+  set box [$inst getBBox]
+  set y1 [$box yMin]
+  set y2 [$box yMax]
+  if {[$inst getOrient] eq "R0"} {
+    set y1 [expr {$origin + int(ceil(double($y1 - $origin) / $gcell)) * $gcell}]
+  } else {
+    set y2 [expr {$origin + int(floor(double($y2 - $origin) / $gcell)) * $gcell}]
+  }
+  lappend covers [odb::dbObstruction_create $block $metal4 [$box xMin] $y1 [$box xMax] $y2]
+}
+proc sram_masters_as {type} {
+  foreach master $::sram_masters {
+    $master setType $type
+  }
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before $inst [[$inst getMaster] getName]
+}
+sram_masters_as CORE
+global_route -start_incremental
+
+# Repairs
+# The mode pins are freed for electrical repair and held again for timing,
+# as in the earlier stages.
+set mode_pins [get_ports {test_mode scan_en}]
+unset_case_analysis $mode_pins
+repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 $mode_pins
+repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin 0.03
+
+# Only new and resized cells move
+sram_masters_as BLOCK
+set changed {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before $inst] || [dict get $before $inst] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Every net on a new or resized cell is routed again
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets $net 1
+    }
+  }
+}
+foreach net [dict keys $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [llength $changed] cells added or resized, [dict size $nets] nets routed again"
+
+sram_masters_as CORE
+global_route -end_incremental -allow_congestion
+sram_masters_as BLOCK
+foreach cover $covers {
+  odb::dbObstruction_destroy $cover
+}
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 6 -verbose 1
+check_antennas -report_file $reports/antenna.rpt
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+save_stage eco
