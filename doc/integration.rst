@@ -146,19 +146,19 @@ final database (``build/final/mirbat_scl.odb``) of the run that
    * - corner
      - cells
      - SRAMs
-     - extraction rules of the kit
+     - extraction
    * - slow
      - 1.08 V, 125 C
      - 1.08 V, 125 C
-     - ``ihp-sg13g2.max.magic.rules``
+     - the kit's ``IHP_rcx_patterns.rules``, R and C times 1.12
    * - typical
      - 1.20 V, 25 C
      - 1.20 V, 25 C
-     - ``ihp-sg13g2.nom.magic.rules``
+     - ``IHP_rcx_patterns.rules``
    * - fast
      - 1.32 V, -40 C
      - 1.32 V, -55 C
-     - ``ihp-sg13g2.min.magic.rules``
+     - ``IHP_rcx_patterns.rules``, R and C times 0.88
 
 The kit characterizes the SRAMs at all three corners, so no view rests on a
 typical-only SRAM model. Note that its fast SRAM library is at -55 C and the

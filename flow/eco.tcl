@@ -3,6 +3,7 @@ source flow/common.tcl
 
 open_stage droute
 set block [ord::get_db_block]
+set_parasitics
 set_flow_dont_use
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 foreach corner {slow fast} {

@@ -21,12 +21,13 @@ write_db $build/final/$design.odb
 write_def $build/final/$design.def
 write_verilog $build/final/$design.v
 
-# Parasitics from the kit's extraction rules, maximum for the slow corner
-# and minimum for the fast one
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+# Parasitics from the kit's nominal reference rules, 12% up for the slow
+# corner and down for the fast one
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
-foreach {corner bound} {slow max fast min} {
-  extract_parasitics -ext_model_file $rules/ihp-sg13g2.$bound.magic.rules
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  extract_parasitics -ext_model_file $rules
+  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
   write_spef $build/final/$design.$corner.spef
 }
 

@@ -185,6 +185,73 @@ dict for {tie net} $ties {
 }
 puts "scan ties removed: [dict size $ties]"
 
+# Tie cells by location
+# The floorplan shared each tie cell among eight pins in name order, before
+# anything was placed, so that one tie net could span the die (up to 2.8 mm
+# on the first full layout). The ties of cell pins are made again for
+# groups of at most eight pins that lie close together, and each is placed
+# among its pins. Ties of macro pins and ports stay as placed.
+set bucket [ord::microns_to_dbu 20.0]
+set reach [ord::microns_to_dbu 40.0]
+foreach {master_name port prefix} {sg13g2_tiehi L_HI tie_high_local sg13g2_tielo L_LO tie_low_local} {
+  set loads {}
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set net [[$inst findITerm $port] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+    if {[llength [lmap iterm $pins {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]]} {
+      continue
+    }
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [expr {$y / $bucket}] $x $y $iterm]
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+
+  set groups {}
+  set group {}
+  foreach load [lsort -integer -index 0 [lsort -integer -index 1 $loads]] {
+    lassign $load band x
+    if {[llength $group] && ([llength $group] == 8 || $band != [lindex $group 0 0] || $x - [lindex $group 0 1] > $reach)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+
+  set master [[ord::get_db] findMaster $master_name]
+  set index 0
+  foreach group $groups {
+    set tie [odb::dbInst_create $block $master ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_${index}_net]
+    [$tie findITerm $port] connect $net
+    set x 0
+    set y 0
+    foreach load $group {
+      [lindex $load 3] connect $net
+      incr x [lindex $load 1]
+      incr y [lindex $load 2]
+    }
+    $tie setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $tie setPlacementStatus PLACED
+    incr index
+  }
+  puts "$master_name: [llength $loads] cell pins from $removed cells onto $index cells"
+}
+
 # Port buffers, placed at their pins and legalized below
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
 
