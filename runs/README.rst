@@ -111,3 +111,12 @@ and ``layout.png`` the routed layout from the GDS (``make layout-picture``).
      - 956 after 10 rounds
      -
      - ``droute.rst``
+   * - first full pass from a clean checkout, commit ``4e39cbd``
+     - final, stopped at the GDS
+     - -50.22 (magic rules), -8.36 (reference rules, nominal)
+     - -11,651.86, -145.82
+     - -4.06, -0.93
+     - 3
+     - 742 after 6 rounds
+     -
+     - ``first_full_pass.rst``
