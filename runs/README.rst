@@ -7,7 +7,10 @@ placement estimates unless the row says otherwise. Cell area is the
 standard cells' area. The picture ``placement.png`` shows the placement
 after the clock tree (standard-cell outlines in magenta, made by
 ``flow/placement_picture.py`` from the DEF of ``build/cts/mirbat_scl.odb``),
-and ``layout.png`` the routed layout from the GDS (``make layout-picture``).
+and ``layout.png`` the routed layout from the GDS of the first sign-off run
+(``make layout-picture``). ``signoff.csv`` holds that run's main figures,
+written by ``make signoff SIGNOFF_ARGS=--record``, for sign-off's record
+check.
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +123,12 @@ and ``layout.png`` the routed layout from the GDS (``make layout-picture``).
      - 742 after 6 rounds
      -
      - ``first_full_pass.rst``
+   * - first sign-off run from a clean checkout, commit ``483d402``
+     - sign-off
+     - -13.758 (sign-off, slow)
+     - -208.37 (final stage)
+     - -0.074 (sign-off, fast)
+     - 15
+     - 1,817 router markers, 165 DRC, 12 LVS shorts
+     - 857,375
+     - ``first_signoff.rst``
