@@ -77,22 +77,18 @@ Reset at time 0
 ~~~~~~~~~~~~~~~
 
 The configuration registers in ``scl_config`` are clocked through
-``scl_clock_gate`` and reset asynchronously, and their gates stay closed during
-reset. They therefore take their reset only on a falling edge of the
-synchronized reset. In Icarus they were at their reset values from time 0 in
-both builds, because a change from X to 0 counts as a falling edge, both at the
-pin and at the synchronizer's output.
-
-A two-state simulator does not give that edge. Built with Verilator, with the
-resets that fall at 1 ns, and started from random values
-(``+verilator+rand+reset+2``, seeds 1 to 8), the same bench found every
-clock-gated configuration register off its reset value after the release in
-four of the seven seeds that reached the end. Seed 5 stopped at an RTL
-assertion at 5 ns, before the reset had acted. A
-synchronizer that starts at 0 never falls, so the gated registers never see
-their reset. Silicon is not affected, since the reset is a level there. A
-gate-level run from a random start can show the effect. The benches so far
-load every packet type before a field uses it, so none of them does.
+``scl_clock_gate`` and reset asynchronously. An asynchronous reset acts in
+simulation only on its falling edge, and a synchronizer that starts at 0 in
+a two-state simulator never falls. With the gates closed during reset, a
+Verilator run of this bench from random values (``+verilator+rand+reset+2``,
+seeds 1 to 8) found every clock-gated configuration register off its reset
+value after the release in four of the seven seeds that reached the end.
+Silicon is not affected, since the reset is a level there, but gate-level
+simulation from a random start is. Each gate's enable is therefore also
+high while the synchronized reset is low (``| ~rst_n`` in ``scl_config``),
+so the registers see clock edges during reset and take their reset values
+in every simulator. Sign-off's gate-level runs from three random starts
+and from all ones pass on both netlists (``runs/first_signoff.rst``).
 
 
 Scan flush

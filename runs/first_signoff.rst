@@ -103,7 +103,12 @@ must leave the column through VW. The placer and the tree builder count the
 straight distance. In the global route 301 nets ran more than twice their
 half-perimeter plus 200 um, 463 mm of extra wire in all, and
 ``clknet_7_3__leaf_clk_regs`` took 4.9 mm from a buffer in C1 to five leaf
-buffers in S. These nets carry the slew misses, the setup misses, the late
+buffers in S. Of those 301 nets, 135 have a pin on a ``u_config`` register and 36 on a
+``u_fetch`` one. The configuration registers lie on both sides of the
+column: the deinterlacer's curve registers (``g_curve``, 306 cells) in C1
+west of VW, the colour matrix (``g_matrix``, 165) in S, and the write path
+that loads them all from the FIFO in VW and the pocket. These nets carry
+the slew misses, the setup misses, the late
 clock branches behind the port skew and insertion delay, and they crowd
 the pocket's mouth and the top of S, where the shorts are. The ECO
 buffered what it could (``makeBufferedNet failed`` on the longest) and its
