@@ -132,3 +132,12 @@ check.
      - 1,817 router markers, 165 DRC, 12 LVS shorts
      - 857,375
      - ``first_signoff.rst``
+   * - antenna diodes on the first sign-off layout (scratch session)
+     - antenna repair
+     -
+     -
+     -
+     -
+     - 1,520 router markers, 443 shorts; 1 antenna net
+     -
+     - ``eco_antennas.rst``
