@@ -140,7 +140,9 @@ the testbench runs in ``tb/README.rst``; unit tests live under
      - Only bits 39:0 of the R data climb VW; the finished vertical sums come
        down VE.
      - The global-route report of Metal2 and Metal4 usage and overflow in VW
-       and VE.
+       and VE (``make channel-routing``). On the first sign-off run it fails
+       on Metal2 in some gcell rows (peaks 77% in VW and 83% in VE) while
+       Metal4 stays below 87% (``runs/first_signoff.rst``).
    * - R13
      - The band kept for revision B had no cells or straps, but the router
        would still fill its Metal3 and Metal5 tracks.
@@ -148,7 +150,8 @@ the testbench runs in ``tb/README.rst``; unit tests live under
      - Metal3 and Metal5 routing blockages over the band, and no clock nets in
        it; revision B lifts the blockages.
      - The floorplan check (band empty of cells and straps); Metal3 and Metal5
-       wire length in the band on the routed database.
+       wire length in the band on the routed database (``make
+       band-wires``), none on the first sign-off run.
    * - R14
      - A reset of one domain cleared the other domain's FIFO side
        asynchronously, so the running logic there sampled the empty flag and

@@ -500,3 +500,12 @@ data have nets at all, since bits 63:40 are unread.
    VW       Metal4      270      243     244   90.4%      44.2%         1
    VE       Metal2      270      189     220   81.5%      47.8%       151
    VE       Metal4      270      243     227   84.1%      38.9%         0
+
+The first routed layout showed what this floorplan costs. The west column
+(CS_H, CS_V and the pocket, ACC_0o, ACC_0e) is a wall from the top of S to
+C2, and VW is the only way past it. Logic on both sides of the wall, the
+configuration registers above all, was placed by straight distance, and
+301 nets were routed at more than twice their half-perimeter plus 200 um.
+Those nets carry most of the first sign-off run's setup, slew, clock and
+routing misses (``runs/first_signoff.rst``). A floorplan or placement that
+keeps each net on one side of the column is the next change.
