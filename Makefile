@@ -22,13 +22,14 @@ CTS       := $(BUILD)/cts/$(DESIGN).odb
 GROUTE    := $(BUILD)/groute/$(DESIGN).odb
 DROUTE    := $(BUILD)/droute/$(DESIGN).odb
 ECO       := $(BUILD)/eco/$(DESIGN).odb
+ANTENNA   := $(BUILD)/antenna/$(DESIGN).odb
 FINAL     := $(BUILD)/final/$(DESIGN).odb
 GDS       := $(BUILD)/final/$(DESIGN).gds
 
 COMMON := flow/common.tcl
 SDC    := constraints/mirbat_scl.sdc
 
-.PHONY: all synth floorplan scan pdn place scan-stitch cts groute droute eco final gds check-floorplan channel-routing \
+.PHONY: all synth floorplan scan pdn place scan-stitch cts groute droute eco antenna final gds check-floorplan channel-routing \
         clock-tree band-wires r-inputs layout-picture \
         utilization synth-units ci-flow clean-flow signoff own-checks FORCE
 
@@ -44,6 +45,7 @@ cts: $(CTS)
 groute: $(GROUTE)
 droute: $(DROUTE)
 eco: $(ECO)
+antenna: $(ANTENNA)
 final: $(FINAL) $(GDS)
 gds: $(GDS)
 layout-picture: runs/layout.png
@@ -140,8 +142,16 @@ $(ECO): $(BUILD)/eco/inputs.sha
 	@cat $(@D)/before.rpt | head -4
 	@grep -E 'DRT-0199|Number of violations' $(@D)/eco.log | tail -1
 
-$(BUILD)/final/inputs.sha: $(ECO) FORCE
-	$(call hash_inputs,,$(COMMON) flow/final.tcl $(SDC) $(ECO))
+$(BUILD)/antenna/inputs.sha: $(ECO) FORCE
+	$(call hash_inputs,,$(COMMON) flow/antenna.tcl $(ECO))
+
+$(ANTENNA): $(BUILD)/antenna/inputs.sha
+	$(call run_openroad,antenna)
+	@grep -E 'DRT-0199|Number of violations' $(@D)/antenna.log | tail -1
+	@grep -E 'ANT-0002' $(@D)/antenna.log | tail -1
+
+$(BUILD)/final/inputs.sha: $(ANTENNA) FORCE
+	$(call hash_inputs,,$(COMMON) flow/final.tcl $(SDC) $(ANTENNA))
 
 $(FINAL): $(BUILD)/final/inputs.sha
 	$(call run_openroad,final)
@@ -227,7 +237,7 @@ ci-flow: place check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan_stitch \
-	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/eco $(BUILD)/final $(BUILD)/synth-units $(BUILD)/views
+	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/eco $(BUILD)/antenna $(BUILD)/final $(BUILD)/synth-units $(BUILD)/views
 
 include flow/views.mk
 

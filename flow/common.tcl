@@ -128,3 +128,24 @@ proc clock_arrival {pin clock} {
   $paths finish
   return $latest
 }
+
+# The detailed router stops on any guide marked congested (DRT-0352). The
+# global routes end with single overflows at the macros' pin edges, where
+# the gcell model does not see the room beside the macro, so those guides
+# are made again without the mark and the detailed router works them out.
+proc clear_congested_guides {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} {
+        continue
+      }
+      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] false]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      $copy setIsJumper [$guide isJumper]
+      odb::dbGuide_destroy $guide
+      incr cleared
+    }
+  }
+  puts "guides marked congested: $cleared"
+}

@@ -9,26 +9,7 @@ read_constraints func
 # Metal1 serves pin access and short hops, and nothing goes above Metal5
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 
-# The second global route leaves single overflows at row E's pin edge
-# (groute.tcl), and the detailed router stops on any guide marked
-# congested (DRT-0352). Those guides are made again without the mark, so
-# that the detailed router works them out with the room beside the macro
-# edges that the gcell model does not see.
-set marked 0
-foreach net [$block getNets] {
-  foreach guide [$net getGuides] {
-    if {![$guide isCongested]} {
-      continue
-    }
-    set box [$guide getBox]
-    set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $box false]
-    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-    $copy setIsJumper [$guide isJumper]
-    odb::dbGuide_destroy $guide
-    incr marked
-  }
-}
-puts "guides marked congested: $marked"
+clear_congested_guides
 
 set reports $build/droute
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 6 -verbose 1

@@ -114,17 +114,9 @@ sram_masters_as BLOCK
 foreach cover $covers {
   odb::dbObstruction_destroy $cover
 }
+clear_congested_guides
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 6 -verbose 1
 
-# Antennas
-# One round of diodes and routing. On the first sign-off layout it took
-# the nets over the ratio from 175 to 6. A second round left one net but
-# took the router's markers from 1,520 to 2,984 (four search rounds each).
-if {[check_antennas -report_file $reports/antenna_routed.rpt]} {
-  repair_antennas sg13g2_antennanp -ratio_margin 20
-  check_placement -verbose
-  detailed_route -output_drc $reports/drc.rpt -droute_end_iter 6 -verbose 1
-}
 check_antennas -report_file $reports/antenna.rpt
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -141,3 +141,21 @@ check.
      - 1,520 router markers, 443 shorts; 1 antenna net
      -
      - ``eco_antennas.rst``
+   * - antenna round inside the ECO session (scratch session)
+     - ECO
+     -
+     -
+     -
+     -
+     - 3,222 router markers; 25 antenna nets
+     -
+     - ``eco_antennas.rst``
+   * - antenna stage on the first sign-off layout (scratch session)
+     - antenna
+     -
+     -
+     -
+     -
+     - 1,450 router markers; 6 antenna nets (OpenROAD's count)
+     -
+     - ``eco_antennas.rst``

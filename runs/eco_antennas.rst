@@ -36,6 +36,15 @@ this database):
            fail shorts: 443 shorts: ...
 
 against 175 antenna nets and 522 shorts before. The second round mended
-five nets and cost the router almost twice its markers, so
-``flow/eco.tcl`` now runs one round, with six search rounds, after its
-timing repair. That stage has not yet run inside ``make signoff``.
+five nets and cost the router almost twice its markers.
+
+The same round was then tried at the end of ``flow/eco.tcl``, with six
+search rounds, on the same run's routed database. There the router first
+stopped on guides marked congested (DRT-0352), which the incremental global
+route of the ECO's own repairs had left, and once those marks were cleared
+the round ended with 25 antenna nets and 3,222 markers, against 6 and
+1,520 in a session of its own. The round is therefore a stage of its own,
+``flow/antenna.tcl``, between the ECO and the final stage, with six search
+rounds. Run on the same database, the stage inserted 310 diodes and ended
+with 6 nets over the ratio and 1,450 router markers, in 10 minutes. It has
+not yet run inside ``make signoff``.
