@@ -70,7 +70,13 @@ so the core was derived again:
    * - die, with a margin of 4.80 um (x) and 3.78 um (y)
      - 2640.48 x 1651.86 um
 
-With that core the utilization after scan replacement is 51.8% (P1). The
+With that core the utilization after scan replacement was 51.8% (P1).
+``H_TAPS`` = 2 (commit ``7a4a79d``) took synthesis down to 33,090 cells,
+and the core was derived again in the same way. The core in
+``flow/floorplan.tcl`` is now 2613.12 x 1632.96 um (432 rows), which
+leaves VW and VE 129.84 um each, in a die of 2622.72 x 1640.52 um; it gave
+51.3% after placement. The channel figures marked P1 below are from the
+earlier, larger core. The
 ``make utilization`` target prints it for the database after scan
 replacement, together with the core that would give 52%. It must be rerun
 whenever synthesis moves the cell area by more than a few percent, and the
@@ -132,7 +138,7 @@ pocket between them.
      - R0
      - S, and the pocket for CS_V
 
-Column x positions on the die are 4.80, 928.00 and 1851.20 um, and the core
+Column x positions on the die are 4.80, 919.12 and 1833.44 um, and the core
 starts at (4.80, 3.78). Rows are cut around each macro with a halo of 2 um
 at its sides and 4 um at its top and bottom, so that pin access at the
 macro's edge has room. The stack of rows A to E is

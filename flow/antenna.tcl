@@ -4,7 +4,7 @@ source flow/common.tcl
 open_stage eco
 set block [ord::get_db_block]
 set_parasitics
-set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set reports $build/antenna
 file mkdir $reports
 

@@ -149,3 +149,178 @@ proc clear_congested_guides {} {
   }
   puts "guides marked congested: $cleared"
 }
+
+# The macro columns close every layer that runs north-south, so VW and VE
+# are the only ways between the channels west, in the middle and east. A
+# cell that repair or the tree builder puts on a macro is legalized to the
+# nearest free row, often on the far side of the column, and its nets then
+# go round it (runs/first_signoff.rst). Such cells go to the edge of VW or
+# VE at the same height instead, or just below or above the macro where
+# all their nets' other pins lie on that side, whichever is nearest to
+# those pins, and detailed placement takes them from there. Returns the
+# number of cells moved. Fixed, firm and locked cells stay.
+proc move_off_macros {} {
+  set block [ord::get_db_block]
+  set macros {}
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend columns [list [$box xMin] [$box xMax]]
+    }
+  }
+  set columns [lsort -integer -index 0 -unique $columns]
+  set channels {}
+  for {set i 1} {$i < [llength $columns]} {incr i} {
+    set left [lindex $columns [expr {$i - 1}] 1]
+    set right [lindex $columns $i 0]
+    if {$right > $left} {
+      lappend channels [list $left $right]
+    }
+  }
+  # The pocket between the coefficient stores is for CS_V's port alone: a
+  # cell there that serves mainly cells outside it moves out as well.
+  set stores {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {\.u_cs_[hv]\.u_macro$} [$inst getName]]} {
+      lappend stores [$inst getBBox]
+    }
+  }
+  set pocket {}
+  if {[llength $stores] == 2} {
+    lassign [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $stores] lower upper
+    set pocket [list [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+  }
+  set margin [ord::microns_to_dbu 2.0]
+  set local [ord::microns_to_dbu 100.0]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getPlacementStatus] eq "LOCKED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set covered 0
+    set cover {}
+    foreach macro $macros {
+      lassign $macro x1 y1 x2 y2
+      if {$cx > $x1 && $cx < $x2 && $cy > $y1 && $cy < $y2} {
+        set covered 1
+        set cover $macro
+        break
+      }
+    }
+    if {!$covered && [llength $pocket]} {
+      lassign $pocket x1 y1 x2 y2
+      if {$cx > $x1 && $cx < $x2 && $cy > $y1 && $cy < $y2} {
+        # It stays if it is wired to a macro pin, or if most of its nets'
+        # other pins lie in the pocket too, like the captures' clock leaf.
+        set inside 0
+        set outside 0
+        set wired 0
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+          }
+          foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} {
+              continue
+            }
+            if {[[[$other getInst] getMaster] isBlock]} {
+              set wired 1
+            }
+            lassign [$other getAvgXY] found pin_x pin_y
+            if {$pin_x > $x1 && $pin_x < $x2 && $pin_y > $y1 && $pin_y < $y2} {
+              incr inside
+            } else {
+              incr outside
+            }
+          }
+        }
+        set covered [expr {!$wired && $inside < $outside}]
+      }
+    }
+    if {!$covered} {
+      continue
+    }
+    set others {}
+    set pins_y {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lassign [$other getAvgXY] found pin_x pin_y
+          lappend others $pin_x
+          lappend pins_y $pin_y
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set pin_box [$bterm getBBox]
+        lappend others [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        lappend pins_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      }
+    }
+    # A cell whose nets stay within a small area, such as an SRAM's own
+    # clock buffer or hold buffer at its pin edge, is left to the nearest
+    # free row.
+    if {[llength $others] && [tcl::mathfunc::max {*}$others] - [tcl::mathfunc::min {*}$others] < $local
+        && [tcl::mathfunc::max {*}$pins_y] - [tcl::mathfunc::min {*}$pins_y] < $local} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set candidates {}
+    foreach channel $channels {
+      lassign $channel left right
+      lappend candidates [list [expr {min(max($cx - $width / 2, $left + $margin), $right - $margin - $width)}] [$box yMin]]
+    }
+    # Just below or above the macro, where every other pin lies on that
+    # side or in a channel
+    if {[llength $cover]} {
+      lassign $cover x1 y1 x2 y2
+      set below 1
+      set above 1
+      foreach pin_x $others pin_y $pins_y {
+        set open 0
+        foreach channel $channels {
+          if {$pin_x > [lindex $channel 0] && $pin_x < [lindex $channel 1]} {
+            set open 1
+          }
+        }
+        if {!$open && $pin_y > $y1} {
+          set below 0
+        }
+        if {!$open && $pin_y < $y2} {
+          set above 0
+        }
+      }
+      set halo [ord::microns_to_dbu 4.0]
+      if {$below} {
+        lappend candidates [list [$box xMin] [expr {$y1 - $halo - $height}]]
+      }
+      if {$above} {
+        lappend candidates [list [$box xMin] [expr {$y2 + $halo}]]
+      }
+    }
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate x y
+      set cost [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+      foreach pin_x $others pin_y $pins_y {
+        set cost [expr {$cost + abs($pin_x - $x - $width / 2) + abs($pin_y - $y - $height / 2)}]
+      }
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $x $y]
+      }
+    }
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    incr moved
+  }
+  return $moved
+}

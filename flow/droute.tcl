@@ -1,4 +1,4 @@
-# Detailed routing on Metal1 to Metal5, antenna repair and fill
+# Detailed routing on Metal2 to Metal5, antenna check and fill
 source flow/common.tcl
 
 open_stage groute
@@ -6,8 +6,9 @@ set block [ord::get_db_block]
 set_parasitics
 set ::clock_tree_built 1
 read_constraints func
-# Metal1 serves pin access and short hops, and nothing goes above Metal5
-set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+# Metal1 serves pin access only: routed beside the band, it shorted to the
+# rails of the last row (runs/first_signoff.rst). Nothing goes above Metal5.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 clear_congested_guides
 

@@ -5,7 +5,7 @@ open_stage droute
 set block [ord::get_db_block]
 set_parasitics
 set_flow_dont_use
-set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 foreach corner {slow fast} {
   read_spef -corner $corner $build/droute/$design.$corner.spef
 }
@@ -71,7 +71,11 @@ unset_case_analysis $mode_pins
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 $mode_pins
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin 0.03
+# The hold margin covers the difference between this extraction and
+# sign-off's: with 0.03 ns, the first sign-off run still found 11 hold
+# misses of up to 0.074 ns at the fast corner on scan paths that had met
+# here.
+repair_timing -hold -hold_margin 0.10
 
 # Only new and resized cells move
 sram_masters_as BLOCK
@@ -83,6 +87,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+puts "cells moved off the macros: [move_off_macros]"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {

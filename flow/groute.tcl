@@ -68,7 +68,9 @@ proc route_globally {args} {
   global_route -grid_origin [list 0 $origin] -congestion_iterations 100 -critical_nets_percentage 0 -verbose \
     -congestion_report_file $build/groute/congestion.rpt {*}$args
 }
-route_globally
+# The first route may end with a few overflows, which the repair's second
+# route clears: it is there only for the parasitics.
+route_globally -allow_congestion
 
 # Repair with global-route parasitics. The routes to the pocket and across
 # the channels are far longer than the placer's estimates, so long nets
@@ -84,6 +86,7 @@ set_case_analysis 0 $mode_pins
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 sram_masters_as BLOCK
+puts "cells moved off the macros: [move_off_macros]"
 detailed_placement
 check_placement -verbose
 

@@ -24,6 +24,42 @@ buffer_ports -inputs -outputs
 # until legalization, since resizing them in place would make overlaps.
 # The tie cells that serve only this macro's pins join them. Left to the
 # placer, CS_V's went to S, and their nets had to climb VW into the pocket.
+# A tie cell shared by pins of several macros is split into one for each
+# macro, since a shared one left one store's pins wired round the column
+set macro_ties 0
+foreach tie [$block getInsts] {
+  set master [$tie getMaster]
+  if {[$master getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+    continue
+  }
+  set port [expr {[$master getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
+  set net [[$tie findITerm $port] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set by_macro [dict create]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend by_macro [$iterm getInst] $iterm
+    }
+  }
+  set others [expr {[llength [$net getITerms]] - 1 - [llength [concat {*}[dict values $by_macro]]]}]
+  if {[dict size $by_macro] + ($others > 0) < 2} {
+    continue
+  }
+  foreach macro [lrange [dict keys $by_macro] [expr {$others > 0 ? 0 : 1}] end] {
+    set name [$tie getName]_[incr macro_ties]
+    set copy [odb::dbInst_create $block $master $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    [$copy findITerm $port] connect $copy_net
+    foreach iterm [dict get $by_macro $macro] {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+  }
+}
+puts "tie cells added so that each serves one macro: $macro_ties"
+
 set captures {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
@@ -99,6 +135,58 @@ foreach macro [$block getInsts] {
   }
 }
 
+# The coefficient stores' shared write port, and the read requests that
+# share its address pins, drive CS_H's pins in S and CS_V's in the pocket.
+# The only place that reaches both without going round one of the stores
+# is the pocket's mouth in VW, so those registers are placed there first,
+# a cell's width apart in the rows beside the pocket, and held there until
+# legalization. Left to the placer, a third of them went to S and a
+# third into the pocket. (The placer's own regions diverged here.)
+set store_h [lindex [lmap inst [$block getInsts] {expr {[string match *.u_cs_h.u_macro [$inst getName]] ? $inst : [continue]}}] 0]
+set store_v [lindex [lmap inst [$block getInsts] {expr {[string match *.u_cs_v.u_macro [$inst getName]] ? $inst : [continue]}}] 0]
+set mouth_west [expr {[[$store_h getBBox] xMax] + [ord::microns_to_dbu 2.0]}]
+set mouth_east [expr {$mouth_west + [ord::microns_to_dbu 125.0]}]
+set mouth_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < $mouth_east && [$box xMax] > $mouth_west
+      && [$box yMin] >= [[$store_h getBBox] yMin] && [$box yMax] <= [[$store_v getBBox] yMin]} {
+    lappend mouth_rows [list [$box yMin] $row]
+  }
+}
+set mouth_rows [lsort -integer -index 0 $mouth_rows]
+set port_registers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lmap inst [$block getInsts] {
+  expr {[regexp {^u_config\.(cs_|csh_req_|csv_req_)} [$inst getName]] ? $inst : [continue]}
+}]]
+set index 0
+set cursor -1
+foreach flop $port_registers {
+  set width [[$flop getMaster] getWidth]
+  while {1} {
+    if {$index >= [llength $mouth_rows]} {
+      error "no room for the write port's registers at the pocket's mouth"
+    }
+    set row [lindex $mouth_rows $index 1]
+    set site [$row getSpacing]
+    set origin [lindex [$row getOrigin] 0]
+    set end [expr {min([[$row getBBox] xMax], $mouth_east)}]
+    if {$cursor < 0} {
+      set cursor [expr {max($origin, $mouth_west)}]
+    }
+    set x [expr {$origin + (($cursor - $origin + $site - 1) / $site) * $site}]
+    if {$x + $width <= $end} {
+      break
+    }
+    incr index
+    set cursor -1
+  }
+  $flop setOrient [$row getOrient]
+  $flop setLocation $x [lindex [$row getOrigin] 1]
+  $flop setPlacementStatus FIRM
+  set cursor [expr {$x + 2 * $width}]
+}
+puts "write port registers placed at the pocket's mouth: [llength $port_registers] in [expr {$index + 1}] rows"
+
 # The placer counts halos, blockages and pin area as used, which puts its
 # own utilization near 64%, so the target density sits just above that. The
 # cells then spread evenly over S, C1, C2, VW, VE and the pocket.
@@ -108,6 +196,10 @@ estimate_parasitics -placement
 
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $mode_pins
+puts "cells moved off the macros: [move_off_macros]"
+foreach flop $port_registers {
+  $flop setPlacementStatus PLACED
+}
 
 detailed_placement
 foreach flop $captures {
