@@ -335,11 +335,16 @@ Clocking and crossings
 trees root at their north pins, reach the channels through the strip above
 row A, and run down VW and VE, since no upright wire can cross a macro. The
 leaves take at most 8 sinks, the library's fanout limit, and the trunks
-have a buffer every 300 um. The tree builder puts the SRAM clock pins and
-the clock gates on a tree of their own and balances it against the
-registers'. After it, ``flow/cts.tcl`` delays each leaf whose sinks are
-more than 0.40 ns (``clk``) or 0.15 ns (``vid_clk``) ahead of the clock's
-latest sink by one buffer. ``scripts/clock_tree.tcl`` measures insertion
+have a buffer every 300 um. A ``sg13g2_buf_16`` beside the ``clk`` pin
+drives both trees' first buffers. The tree builder puts the SRAM clock
+pins and the clock gates on a tree of their own, with a leaf for each
+SRAM, and balances it against the registers'. Each clock gate stands
+among its registers with its branch's first buffer beside it (see Routing).
+After the tree, ``flow/cts.tcl`` delays each leaf whose sinks are more
+than 0.40 ns (``clk``) or 0.15 ns (``vid_clk``) ahead of the clock's
+latest sink by one buffer, amid the sinks or, where they lie more than
+100 um apart, beside the leaf's driver, in up to five rounds for ``clk``
+and two for ``vid_clk``. ``scripts/clock_tree.tcl`` measures insertion
 delay and skew at the slow corner and fails above 3.0 ns and 0.6 ns;
 ``runs/cts_tree.rst`` has the figures.
 
@@ -428,8 +433,7 @@ Every SRAM read, from the macro's clock to its capture flip-flop:
 Routing
 -------
 
-Signals use Metal2 to Metal5 in global routing and Metal1 to Metal5 in
-detailed routing. Over the macros only Metal5 is free, and it runs east to
+Signals use Metal2 to Metal5 in global and detailed routing. Over the macros only Metal5 is free, and it runs east to
 west, so every north-south net uses VW or VE, and an east-west net may
 cross a macro column on Metal5.
 
@@ -513,5 +517,29 @@ C2, and VW is the only way past it. Logic on both sides of the wall, the
 configuration registers above all, was placed by straight distance, and
 301 nets were routed at more than twice their half-perimeter plus 200 um.
 Those nets carry most of the first sign-off run's setup, slew, clock and
-routing misses (``runs/first_signoff.rst``). A floorplan or placement that
-keeps each net on one side of the column is the next change.
+routing misses (``runs/first_signoff.rst``).
+
+The floorplan stays, and the placement now keeps such nets short
+(``runs/groute_columns.rst``):
+
+- The coefficient stores' write-port registers (``cs_*``, ``csh_req_*``,
+  ``csv_req_*`` of ``u_config``, 86 flip-flops) are placed before global
+  placement in VW's rows beside the pocket's mouth, a cell's width apart,
+  since only there can one net reach CS_H's pins in S and CS_V's in the
+  pocket without going round a store. Hold buffers that drive both stores
+  go there too.
+- Every cell that repair or the tree builder leaves on a macro goes to VW
+  or VE at the same height, or to the row just below or above the macro
+  where all its nets' other pins lie on that side, whichever is nearest
+  to those pins (``move_off_macros`` in ``flow/common.tcl``), before each
+  detailed placement. Cells in the pocket that serve mainly cells outside
+  it leave it the same way.
+- Each clock gate moves among its registers before the tree is built, and
+  its branch's first buffer onto the gate after it, since the tree
+  builder moves gates too and a gate has only one size.
+
+At the global route this took the nets that go round from 301 to 194,
+most of them now inside VW or at its mouths, and the overflows from 15 to
+5, at TB_0's pin edge. Detailed routing uses Metal2 to Metal5, with Metal1
+only for pin access: routed on Metal1, wires shorted to the rails of the
+row next to revision B's band.

@@ -159,3 +159,13 @@ check.
      - 1,450 router markers; 6 antenna nets (OpenROAD's count)
      -
      - ``eco_antennas.rst``
+   * - write port at the pocket's mouth, cells moved off the macros,
+       clock gates among their registers (scratch builds)
+     - global route
+     - met (global routes)
+     - 0
+     - met (global routes)
+     - 5
+     - not routed
+     -
+     - ``groute_columns.rst``
