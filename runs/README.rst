@@ -7,8 +7,8 @@ placement estimates unless the row says otherwise. Cell area is the
 standard cells' area. The picture ``placement.png`` shows the placement
 after the clock tree (standard-cell outlines in magenta, made by
 ``flow/placement_picture.py`` from the DEF of ``build/cts/mirbat_scl.odb``),
-and ``layout.png`` the routed layout from the GDS of the first sign-off run
-(``make layout-picture``). ``signoff.csv`` holds that run's main figures,
+and ``layout.png`` the routed layout from the GDS of the second sign-off
+run (``make layout-picture``). ``signoff.csv`` holds that run's main figures,
 written by ``make signoff SIGNOFF_ARGS=--record``, for sign-off's record
 check.
 
@@ -169,3 +169,13 @@ check.
      - not routed
      -
      - ``groute_columns.rst``
+   * - second sign-off run from a clean checkout, commit ``71f20cb``
+     - sign-off
+     - -4.287 (sign-off, slow)
+     - -99.89 (final stage)
+     - -0.085 (sign-off, fast)
+     - 5
+     - 1,331 shorts, 3,529 router markers, 241 DRC, 19 LVS shorts; 4
+       antenna nets
+     - 875,198
+     - ``second_signoff.rst``
