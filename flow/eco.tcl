@@ -71,11 +71,13 @@ unset_case_analysis $mode_pins
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 $mode_pins
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning
-# The hold margin covers the difference between this extraction and
-# sign-off's: with 0.03 ns, the first sign-off run still found 11 hold
-# misses of up to 0.074 ns at the fast corner on scan paths that had met
-# here.
-repair_timing -hold -hold_margin 0.10
+# A small hold margin. The misses that sign-off finds come from the
+# routes of this stage's own repairs, not from the margin: with 0.03 ns the
+# first sign-off run found 11 misses of up to 0.074 ns, and with 0.10 ns
+# the second found 11 of up to 0.085 ns, after 820 hold buffers instead of
+# 352 and 2,062 nets routed again, which took the router from 1,320 to
+# 4,082 violations (runs/second_signoff.rst).
+repair_timing -hold -hold_margin 0.03
 
 # Only new and resized cells move
 sram_masters_as BLOCK
