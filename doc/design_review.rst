@@ -144,7 +144,7 @@ the testbench runs in ``tb/README.rst``; unit tests live under
        on Metal2 in some gcell rows (peaks 77% in VW and 83% in VE) while
        Metal4 stays below 87% (``runs/first_signoff.rst``); on the second,
        Metal2 peaks 77.8% and 74.4%, Metal4 82.2% and 72.2%
-       (``runs/second_signoff.rst``).
+       (``runs/second_signoff.rst``; the third run kept those routes).
    * - R13
      - The band kept for revision B had no cells or straps, but the router
        would still fill its Metal3 and Metal5 tracks.
@@ -153,7 +153,7 @@ the testbench runs in ``tb/README.rst``; unit tests live under
        it; revision B lifts the blockages.
      - The floorplan check (band empty of cells and straps); Metal3 and Metal5
        wire length in the band on the routed database (``make
-       band-wires``), none on the first or second sign-off run.
+       band-wires``), none on any of the three sign-off runs.
    * - R14
      - A reset of one domain cleared the other domain's FIFO side
        asynchronously, so the running logic there sampled the empty flag and

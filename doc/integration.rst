@@ -17,8 +17,8 @@ Clocks and resets
    * - ``clk``
      - 100 MHz, from the top's core clock tree. The block's own tree starts at
        the north pin, with a ``sg13g2_buf_16`` beside it. Its insertion delay
-       is to be at most 3.0 ns at the slow corner; the second sign-off run
-       measured 4.874 ns, an open item (``runs/second_signoff.rst``).
+       is to be at most 3.0 ns at the slow corner; the third sign-off run
+       measured 4.912 ns, an open item (``runs/third_signoff.rst``).
    * - ``vid_clk``
      - 74.25 MHz from the lane's video receiver, asynchronous to ``clk``.
    * - ``rst_n``

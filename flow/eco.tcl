@@ -71,12 +71,13 @@ unset_case_analysis $mode_pins
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 $mode_pins
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning
-# A small hold margin. The misses that sign-off finds come from the
-# routes of this stage's own repairs, not from the margin: with 0.03 ns the
-# first sign-off run found 11 misses of up to 0.074 ns, and with 0.10 ns
-# the second found 11 of up to 0.085 ns, after 820 hold buffers instead of
-# 352 and 2,062 nets routed again, which took the router from 1,320 to
-# 4,082 violations (runs/second_signoff.rst).
+# The hold margin trades hold misses against routing. On the same routed
+# layout, 0.10 ns took 820 hold buffers and 2,062 rerouted nets, ended the
+# ECO's route at 4,082 violations and left sign-off 11 hold misses of up
+# to 0.085 ns; 0.03 ns took 307 buffers and 1,054 nets, ended at 2,166
+# violations and left 40 misses of up to 0.222 ns (runs/third_signoff.rst).
+# Either way the misses come from late capture clocks and from the routes
+# of this stage's own repairs, which the margin can't foresee.
 repair_timing -hold -hold_margin 0.03
 
 # Only new and resized cells move

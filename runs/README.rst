@@ -7,7 +7,7 @@ placement estimates unless the row says otherwise. Cell area is the
 standard cells' area. The picture ``placement.png`` shows the placement
 after the clock tree (standard-cell outlines in magenta, made by
 ``flow/placement_picture.py`` from the DEF of ``build/cts/mirbat_scl.odb``),
-and ``layout.png`` the routed layout from the GDS of the second sign-off
+and ``layout.png`` the routed layout from the GDS of the third sign-off
 run (``make layout-picture``). ``signoff.csv`` holds that run's main figures,
 written by ``make signoff SIGNOFF_ARGS=--record``, for sign-off's record
 check.
@@ -179,3 +179,14 @@ check.
        antenna nets
      - 875,198
      - ``second_signoff.rst``
+   * - the second run rebuilt from the ECO with a hold margin of 0.03 ns,
+       commit ``b300aca``
+     - sign-off
+     - -4.167 (sign-off, slow)
+     - -40.82 (final stage)
+     - -0.222 (sign-off, fast)
+     - 5
+     - 671 shorts, 1,836 router markers, 89 DRC, 18 LVS shorts; 5
+       antenna nets
+     - 866,712
+     - ``third_signoff.rst``
