@@ -89,7 +89,14 @@ scan and data inputs in ``u_hscale``. The larger margin's claim that it
 bought nothing was wrong: on this layout it cut the hold misses from 40 to
 11. Neither margin mends the cause, which is late capture clocks in S and
 at the pocket's mouth; the next fixes of ``second_signoff.rst`` stand, the
-clock of the write port's registers first. The flow keeps 0.03 ns, so that
+clock of the write port's registers first. That clock's level net
+``clknet_7_25__leaf_clk_regs`` is compact after the tree: its driver in S
+at (955, 149) um and five leaf buffers in VW between y 123 and 263 um,
+about 100 um of half-perimeter (read from the tree stage's database). Its
+extracted load of 542 fF in the second run therefore comes from routing
+round the crowded mouth of VW into S, where the write port's registers,
+the stores' hold buffers and the channel's through traffic meet, and not
+from the tree. The flow keeps 0.03 ns, so that
 the committed flow is the one that made this run's figures.
 
 The routing shorts that remain lie where the second run's did: at the pin
