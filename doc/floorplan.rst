@@ -331,22 +331,34 @@ first choice. The static IR drop has not been analysed.
 Clocking and crossings
 ----------------------
 
-``clk`` (10.0 ns) and ``vid_clk`` (13.468 ns) enter at the north edge. Both
-trees root at their north pins, reach the channels through the strip above
-row A, and run down VW and VE, since no upright wire can cross a macro. The
-leaves take at most 8 sinks, the library's fanout limit, and the trunks
-have a buffer every 300 um. A ``sg13g2_buf_16`` beside the ``clk`` pin
-drives both trees' first buffers. The tree builder puts the SRAM clock
-pins and the clock gates on a tree of their own, with a leaf for each
-SRAM, and balances it against the registers'. Each clock gate stands
-among its registers with its branch's first buffer beside it (see Routing).
-After the tree, ``flow/cts.tcl`` delays each leaf whose sinks are more
-than 0.40 ns (``clk``) or 0.15 ns (``vid_clk``) ahead of the clock's
-latest sink by one buffer, amid the sinks or, where they lie more than
-100 um apart, beside the leaf's driver, in up to five rounds for ``clk``
-and two for ``vid_clk``. ``scripts/clock_tree.tcl`` measures insertion
-delay and skew at the slow corner and fails above 3.0 ns and 0.6 ns;
-``runs/cts_tree.rst`` has the figures.
+``clk`` (10.0 ns) and ``vid_clk`` (13.468 ns) enter at the north edge,
+over the middle column. No upright wire can cross a macro, so a tree built
+over the whole core joins buffers in one channel to leaves in another
+round the columns' mouths; in the third sign-off run such nets reached
+several times their length and the insertion delay 4.9 ns
+(``runs/channel_trees.rst``). ``clk`` is therefore built as three band
+trees. Its sinks are split by height: N, row B's middle and above (C1,
+rows A and B and VW and VE beside them); M, down to row E's top (C2, rows
+C and D); S, the rest (S, the pocket, and VW and VE beside row E). A
+``sg13g2_buf_16`` at the top of VE takes ``clk`` from the pin, and a trunk
+of three more runs down VE, one at each channel's centre line, each
+driving the root of its band. The tree builder builds each band's tree
+from its root and each clock gate's tree from the gate; leaves take at
+most 8 sinks, the library's fanout limit, and trunks have a buffer every
+300 um. ``vid_clk``'s tree roots at its pin. Each clock gate stands among
+its registers with its branch's first buffer beside it (see Routing).
+
+After the trees, ``flow/cts.tcl`` balances in three steps: a band whose
+registers' mean clock arrival is more than 0.08 ns before the latest
+band's gets a ``sg13g2_buf_8`` in front of its root, round by round; then
+likewise a clock gate whose registers' mean is more than 0.08 ns before
+their band's; then each leaf whose sinks are more than 0.40 ns (``clk``)
+or 0.15 ns (``vid_clk``) ahead of the clock's latest sink gets one buffer,
+amid the sinks or, where they lie more than 100 um apart, beside the
+leaf's driver, in up to five rounds for ``clk`` and two for ``vid_clk``.
+``scripts/clock_tree.tcl`` measures insertion delay and skew at the slow
+corner with extracted parasitics and fails above 3.0 ns and 0.6 ns; the
+sign-off records in ``runs/`` have the figures.
 
 The two clocks are asynchronous, and only the video FIFO crosses between
 them. ``constraints/mirbat_scl.sdc`` bounds each crossing by its source

@@ -47,11 +47,116 @@ puts "cells moved off the macros: [move_off_macros]"
 detailed_placement
 
 # Trees
+# The core clock runs as three band trees rather than one tree over the
+# whole core. Built over the whole core, the tree hung leaves in S on
+# buffers in C2; those nets had to cross a macro row, went round VW's or
+# VE's mouth in global routing, and reached 3.5 to 4 times their length
+# at placement, so that extracted insertion delay reached 4.9 ns and the
+# mouths were saturated (runs/channel_trees.rst). The sinks of clk are
+# split by height into three bands, each with a root of its own:
+#   N  row B's middle and above: C1, rows A and B, VW and VE beside them
+#   M  down to row E: C2, rows C and D, VW and VE beside them
+#   S  row E and below: S, the pocket, and VW and VE beside row E
+# A trunk of three sg13g2_buf_16 runs down VE from a buffer at its top,
+# one at each channel's centre line, and each drives the root of its band.
+# Each band's tree then stays within its band, and only the trunk crosses
+# the macro rows, in VE, where an upright wire is free to run.
+proc macro_box {wrapper} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "*.$wrapper.u_macro" [$inst getName]]} {
+      return [$inst getBBox]
+    }
+  }
+  error "macro $wrapper not found"
+}
+set row_a [macro_box u_lb_t1]
+set row_b [macro_box u_lb_c]
+set row_c [macro_box u_acc_1e]
+set row_d [macro_box u_acc_1o]
+set row_e [macro_box u_tb_0]
+set ve_x [expr {([[macro_box u_lb_t1] xMax] + [[macro_box u_lb_t2] xMin]) / 2}]
+set band_n [expr {([$row_b yMin] + [$row_b yMax]) / 2}]
+set band_s [$row_e yMax]
+set trunk_y [dict create \
+  N [expr {([$row_b yMax] + [$row_a yMin]) / 2}] \
+  M [expr {([$row_d yMax] + [$row_c yMin]) / 2}] \
+  S [expr {([[$block getCoreArea] yMin] + [$row_e yMin]) / 2}]]
+
+proc band_of {y} {
+  if {$y >= $::band_n} {
+    return N
+  } elseif {$y >= $::band_s} {
+    return M
+  }
+  return S
+}
+
+# insert_buffer adds a number to the names that it is given; the band
+# trees' buffers and nets keep their names exactly, for the reports.
+proc insert_named {cell net loads location name net_name} {
+  insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location $location \
+    -buffer_name $name -net_name $net_name
+  set inst [sta::sta_to_db_inst [lindex [get_cells ${name}*] 0]]
+  $inst rename $name
+  set output [[$inst findITerm X] getNet]
+  $output rename $net_name
+  $output setSigType CLOCK
+}
+
+# The roots are sg13g2_buf_2, a cell that the tree builder does not use
+# itself: it leaves alone any net driven by one of its own buffers. Each
+# root becomes a sg13g2_buf_8 once the trees stand.
+set clock_net [get_nets clk]
+set band_sinks [dict create N {} M {} S {}]
+foreach pin [get_pins -of_objects $clock_net -filter "direction == input"] {
+  set y [lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2]
+  dict lappend band_sinks [band_of $y] $pin
+}
+set root_nets {}
+foreach band {N M S} {
+  set sinks [dict get $band_sinks $band]
+  puts "clk band $band: [llength $sinks] sinks"
+  insert_named sg13g2_buf_2 $clock_net $sinks \
+    [list [ord::dbu_to_microns $ve_x] [ord::dbu_to_microns [dict get $trunk_y $band]]] \
+    clk_root_$band clk_band_$band
+  lappend root_nets clk_band_$band
+}
+# The trunk, from S upwards: each trunk buffer drives its band's root and
+# the trunk buffer below it.
+set below {}
+foreach band {S M N} index {3 2 1} {
+  set loads [get_pins clk_root_$band/A]
+  if {$below ne ""} {
+    lappend loads [get_pins $below/A]
+  }
+  insert_named sg13g2_buf_16 $clock_net $loads \
+    [list [ord::dbu_to_microns $ve_x] [ord::dbu_to_microns [dict get $trunk_y $band]]] \
+    clk_trunk_T$index clk_trunk_T${index}_net
+  set below clk_trunk_T$index
+}
+insert_named sg13g2_buf_16 $clock_net [get_pins clk_trunk_T1/A] \
+  [list [ord::dbu_to_microns $ve_x] [ord::dbu_to_microns [$row_a yMax]]] \
+  clk_port_buffer clk_port_net
+
+# Given the roots, the tree builder does not follow the clock gates, so
+# each gated clock is named as a net of its own, and vid_clk with them.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend gated_nets [$net getName]
+    }
+  }
+}
+puts "gated clock nets: [llength $gated_nets]"
+
 # Liberty's fanout limit of 8 binds clock nets too, so leaves take at most
 # eight sinks. Buffers stand 300 um apart on the trunks: at 100 um the tree
 # was 18 buffers deep and reached the far flops 3.4 ns after the pin.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis \
+  -clk_nets [join [concat $root_nets $gated_nets vid_clk] " "] \
   -buf_list $clock_buffers \
   -root_buf sg13g2_buf_16 \
   -sink_clustering_enable \
@@ -63,6 +168,34 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -apply_ndr none \
   -repair_clock_nets
+
+# Each root becomes a sg13g2_buf_8 and moves amid its loads, after a
+# buffer that is the root's only load (the tree builder's split between
+# registers and macros gives one) has moved amid its own: the wire from
+# the trunk is driven by a sg13g2_buf_16, the root's by a smaller cell.
+proc loads_centre {inst} {
+  set net [[$inst findITerm X] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  list [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+set buf_8 [[ord::get_db] findMaster sg13g2_buf_8]
+foreach band {N M S} {
+  set root [$block findInst clk_root_$band]
+  $root swapMaster $buf_8
+  set loads [lmap iterm [[[$root findITerm X] getNet] getITerms] {expr {[$iterm getInst] ne $root ? [$iterm getInst] : [continue]}}]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+    [lindex $loads 0] setLocation {*}[loads_centre [lindex $loads 0]]
+  }
+  $root setLocation {*}[loads_centre $root]
+}
 
 # The tree builder places its buffers, and moves the clock gates, without
 # regard to the macros.
@@ -91,18 +224,6 @@ foreach inst [$block getInsts] {
   incr gate_roots
 }
 puts "gated branches whose first buffer moved beside the gate: $gate_roots"
-
-# The clock port drove the wires to both trees' first buffers (0.5 ns at
-# the slow corner, with the driver that the constraints give the port).
-# A strong buffer beside the pin takes them over.
-set clock_port [$block findBTerm clk]
-set port_box [$clock_port getBBox]
-set roots [get_pins -of_objects [get_nets clk] -filter "direction == input"]
-insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets clk] -load_pins $roots \
-  -location [list [ord::dbu_to_microns [$port_box xMin]] [ord::dbu_to_microns [expr {[$port_box yMin] - 12000}]]] \
-  -buffer_name clk_port_buffer -net_name clk_port_net
-[[[sta::sta_to_db_inst [lindex [get_cells clk_port_buffer*] 0]] findITerm X] getNet] setSigType CLOCK
-puts "clock buffers moved off the macros: [move_off_macros]"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -210,6 +331,137 @@ proc balance_leaves {clock spread rounds} {
   }
 }
 
+# Band and gate balancing
+# The three bands reach their roots through one, two and three trunk
+# buffers, so N's registers see the clock earlier than S's. Given the
+# roots, the tree builder also hangs each clock gate on its band's tree for
+# macros and does not balance the gated registers against the band's
+# other registers: in the first try, a chroma gate's registers in u_csc
+# saw the clock 0.6 ns before their neighbours, and hold repair then put
+# a chain of 30 buffers into a setup path between them
+# (runs/channel_trees.rst). The registers of each band, less the gated
+# ones, and those of each clock gate form groups. In each round, a band
+# whose mean clock arrival lies more than the tolerance below the latest
+# band's gets a sg13g2_buf_8 in front of its root, beside it; then, in the
+# same way, a gate whose registers' mean lies more than the tolerance
+# below their band's gets one in front of the gate.
+proc gated_sinks {gate} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# Mean clock arrival of each group: the band's registers less the gated
+# ones, and each gate's registers.
+proc clock_gates {} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$inst findITerm GCLK] getNet] ne "NULL" ? $inst : [continue]}
+  }
+}
+
+proc group_means {} {
+  set group_of [dict create]
+  foreach gate [clock_gates] {
+    foreach sink [gated_sinks $gate] {
+      dict set group_of $sink [$gate getName]
+    }
+  }
+  sta::worst_slack_cmd max
+  set sum [dict create]
+  set count [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set time [clock_arrival $pin clk]
+    if {$time eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[dict exists $group_of $iterm]} {
+      set group [dict get $group_of $iterm]
+    } else {
+      set group [band_of [lindex [$iterm getAvgXY] 2]]
+    }
+    dict set sum $group [expr {([dict exists $sum $group] ? [dict get $sum $group] : 0.0) + $time}]
+    dict incr count $group
+  }
+  foreach group [concat N M S [lmap gate [clock_gates] {$gate getName}]] {
+    if {![dict exists $count $group]} {
+      error "clk group $group: no register with a clock arrival"
+    }
+  }
+  dict map {group total} $sum {expr {$total / [dict get $count $group]}}
+}
+
+# A sg13g2_buf_8 in front of a pin, beside the pin's cell
+proc delay_pin {pin_name name} {
+  set pin [get_pins $pin_name]
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  insert_named sg13g2_buf_8 [get_nets -of_objects $pin] $pin \
+    [lmap coordinate [$inst getLocation] {ord::dbu_to_microns $coordinate}] $name ${name}_net
+}
+
+# First the bands against the latest band, then each gate against its own
+# band, since delaying a band delays its gates too.
+proc balance_bands {tolerance rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set mean [group_means]
+    set latest [tcl::mathfunc::max [dict get $mean N] [dict get $mean M] [dict get $mean S]]
+    set delayed {}
+    foreach band {N M S} {
+      if {[dict get $mean $band] < $latest - $tolerance} {
+        delay_pin clk_root_$band/A clk_band_delay_${band}_$round
+        lappend delayed $band
+      }
+    }
+    puts [format "band balancing of clk, round %d: mean arrivals N %.3f M %.3f S %.3f ns, delayed: %s" \
+      $round [dict get $mean N] [dict get $mean M] [dict get $mean S] [expr {[llength $delayed] ? $delayed : "none"}]]
+    if {![llength $delayed]} {
+      return
+    }
+    estimate_parasitics -placement
+  }
+}
+
+proc balance_gates {tolerance rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set mean [group_means]
+    set delayed 0
+    set index 0
+    foreach gate [clock_gates] {
+      set band [band_of [lindex [[$gate findITerm CLK] getAvgXY] 2]]
+      set early [expr {[dict get $mean $band] - [dict get $mean [$gate getName]]}]
+      if {$round == 1} {
+        puts [format "  gate %s: %.3f ns before band %s" [$gate getName] $early $band]
+      }
+      if {$early > $tolerance} {
+        delay_pin "[$gate getName]/CLK" clk_gate_delay_${index}_$round
+        incr delayed
+      }
+      incr index
+    }
+    puts "gate balancing of clk, round $round: $delayed gates delayed"
+    if {!$delayed} {
+      return
+    }
+    estimate_parasitics -placement
+  }
+}
+
+balance_bands 0.08 16
+balance_gates 0.08 16
 balance_leaves clk 0.40 5
 balance_leaves vid_clk 0.15 2
 foreach net [[ord::get_db_block] getNets] {

@@ -190,3 +190,13 @@ check.
        antenna nets
      - 866,712
      - ``third_signoff.rst``
+   * - band clock trees (three bands, gate balancing) on one placement
+       of commit ``37babfb``'s files, against its one tree
+     - global route
+     - -0.86 (global routes; one tree +0.35)
+     - -1.65
+     - -0.21 (global routes; one tree +0.01)
+     - 0
+     - not routed; 16 clock nets across a macro row (one tree 63)
+     -
+     - ``channel_trees.rst``
