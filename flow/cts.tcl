@@ -336,10 +336,11 @@ proc balance_leaves {clock spread rounds} {
 # buffers, so N's registers see the clock earlier than S's. Given the
 # roots, the tree builder also hangs each clock gate on its band's tree for
 # macros and does not balance the gated registers against the band's
-# other registers: in the first try, a chroma gate's registers in u_csc
-# saw the clock 0.6 ns before their neighbours, and hold repair then put
-# a chain of 30 buffers into a setup path between them
-# (runs/channel_trees.rst). The registers of each band, less the gated
+# other registers: at the tree stage the gates' registers lay from 0.35 ns
+# after to 0.24 ns before their band's mean, and in the first try the
+# worst setup path at global route ran from the band's register tree to
+# registers behind a chroma gate in u_csc (runs/channel_trees.rst). The
+# registers of each band, less the gated
 # ones, and those of each clock gate form groups. In each round, a band
 # whose mean clock arrival lies more than the tolerance below the latest
 # band's gets a sg13g2_buf_8 in front of its root, beside it; then, in the

@@ -52,6 +52,34 @@ foreach inst [$block getInsts] {
   lappend covers [odb::dbObstruction_create $block $metal4 [$box xMin] $y1 [$box xMax] $y2]
 }
 
+# An R0 macro's pin edge lies in a gcell row that is mostly over the
+# macro (7.08 of 7.2 um for row C, 5.64 for row A), while an MX macro's
+# lies mostly over the channel. East-west nets on Metal5 in that row need
+# via stacks down to Metal4 there, and over the macro the first 38.8 um of
+# Metal4 is half supply bars (2.81 um bars, 2.81 um apart). In the fourth
+# sign-off run, 273 of the 377 detailed-routing violations lay within 8 um
+# of an R0 pin edge, Metal4 against those bars and Metal5 between signals,
+# and 3 within 8 um of an MX pin edge (runs/fourth_signoff.rst). Metal5 in each R0 pin-edge gcell
+# therefore keeps only the share that the bars leave its via stacks: all
+# of the part over the channel and half of the part over the macro.
+# Metal4 is left as it was: the same adjustment on Metal4 gave it
+# 127,568,661 tracks in the congestion report instead of 306,315, a
+# wrapped count.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "R0"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set row_low [expr {$origin + int(floor(double([$box yMin] - $origin) / $gcell)) * $gcell}]
+  set over_macro [expr {double($row_low + $gcell - [$box yMin]) / $gcell}]
+  set adjustment [format %.2f [expr {0.5 * $over_macro}]]
+  set region [lmap coordinate [list [$box xMin] [expr {$row_low + 200}] [$box xMax] [expr {$row_low + $gcell - 200}]] {
+    ord::dbu_to_microns $coordinate
+  }]
+  set_global_routing_region_adjustment $region -layer Metal5 -adjustment $adjustment
+  puts "pin-edge gcell row of [$inst getName]: [format %.2f [ord::dbu_to_microns $row_low]] um, [format %.0f [expr {100 * $over_macro}]]% over the macro, adjustment $adjustment"
+}
+
 proc sram_masters_as {type} {
   foreach master $::sram_masters {
     $master setType $type
