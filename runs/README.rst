@@ -7,8 +7,9 @@ placement estimates unless the row says otherwise. Cell area is the
 standard cells' area. The picture ``placement.png`` shows the placement
 after the clock tree (standard-cell outlines in magenta, made by
 ``flow/placement_picture.py`` from the DEF of ``build/cts/mirbat_scl.odb``),
-and ``layout.png`` the routed layout from the GDS of the third sign-off
-run (``make layout-picture``). ``signoff.csv`` holds that run's main figures,
+and ``layout.png`` the routed layout from the GDS of the fourth sign-off
+run (``flow/layout_picture.py``, the recipe of ``make layout-picture``, run
+on a copy of that run's GDS). ``signoff.csv`` holds that run's main figures,
 written by ``make signoff SIGNOFF_ARGS=--record``, for sign-off's record
 check.
 
@@ -200,3 +201,14 @@ check.
      - not routed; 16 clock nets across a macro row (one tree 63)
      -
      - ``channel_trees.rst``
+   * - fourth sign-off run, band clock trees, commit ``0d8ad87``, from an
+       empty build folder
+     - sign-off
+     - +0.103 (sign-off, slow)
+     - -0.81 (final stage)
+     - +0.028 (sign-off)
+     - 0
+     - 94 shorts, 185 router markers, 6 DRC, 11 LVS shorts; 3 antenna
+       nets
+     - 830,496
+     - ``fourth_signoff.rst``
