@@ -169,10 +169,15 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
-# Each root becomes a sg13g2_buf_8 and moves amid its loads, after a
-# buffer that is the root's only load (the tree builder's split between
-# registers and macros gives one) has moved amid its own: the wire from
-# the trunk is driven by a sg13g2_buf_16, the root's by a smaller cell.
+# Each root becomes a sg13g2_buf_8 and moves amid its loads, after each
+# of its loads that is a buffer with a single load of its own has moved
+# beside that load: the wire from the trunk is driven by a sg13g2_buf_16,
+# the root's by a smaller cell. The tree builder's split between
+# registers and macros gives such a buffer. It put S's (clkbuf_regs_2_)
+# over TB_0, and moving it off the macro took it to VW's foot, 375 um
+# west of the root and 435 um west of the register tree's first buffer:
+# in the fourth sign-off run the two stages from the root to that first
+# buffer took 0.86 ns after extraction (runs/fourth_signoff.rst).
 proc loads_centre {inst} {
   set net [[$inst findITerm X] getNet]
   set xs {}
@@ -190,11 +195,19 @@ set buf_8 [[ord::get_db] findMaster sg13g2_buf_8]
 foreach band {N M S} {
   set root [$block findInst clk_root_$band]
   $root swapMaster $buf_8
-  set loads [lmap iterm [[[$root findITerm X] getNet] getITerms] {expr {[$iterm getInst] ne $root ? [$iterm getInst] : [continue]}}]
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
-    [lindex $loads 0] setLocation {*}[loads_centre [lindex $loads 0]]
+  foreach iterm [[[$root findITerm X] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $root || ![string match sg13g2_buf_* [[$load getMaster] getName]]} {
+      continue
+    }
+    set next [lmap other [[[$load findITerm X] getNet] getITerms] {expr {[$other getInst] ne $load ? [$other getInst] : [continue]}}]
+    if {[llength $next] == 1} {
+      puts "clk band $band: [$load getName] moved from [$load getLocation] to [[lindex $next 0] getLocation]"
+      $load setLocation {*}[[lindex $next 0] getLocation]
+    }
   }
   $root setLocation {*}[loads_centre $root]
+  puts "clk band $band: root at [$root getLocation]"
 }
 
 # The tree builder places its buffers, and moves the clock gates, without
