@@ -212,3 +212,14 @@ check.
        nets
      - 830,496
      - ``fourth_signoff.rst``
+   * - fifth sign-off run, Metal5 share at the R0 pin edges, commit
+       ``8ca8523``
+     - sign-off
+     - +0.117 (sign-off, slow)
+     - -0.23 (final stage)
+     - +0.010 (sign-off)
+     - 0
+     - 65 shorts, 118 router markers, no DRC, 15 LVS shorts; 3 antenna
+       nets
+     - 831,839
+     - ``fifth_signoff.rst``
