@@ -462,6 +462,16 @@ that the strip between row A and the north pins is a gcell row of its
 own. ``runs/groute_sram_metal5.rst`` and ``runs/groute_pocket.rst`` record
 how this was found.
 
+With that grid an R0 macro's pin edge falls in a gcell row that lies
+mostly over the macro (5.46 to 7.08 of its 7.2 um), while an MX macro's
+lies mostly over the channel. The Metal5 tracks of that row are free for
+global routing, but their via stacks land in the first 38.8 um of the
+macro, where half of Metal4 is supply bars, and in the fourth sign-off
+run most of detailed routing's violations lay there. Metal5 in each R0
+pin-edge row therefore keeps only the part over the channel and half of
+the part over the macro (``runs/fourth_signoff.rst``,
+``runs/fifth_signoff.rst``).
+
 Global routing keeps back 30% of Metal2 for pin access and less of the
 upper layers (15% of Metal3, 10% of Metal4, 5% of Metal5), routes the clock
 nets with the rest, and orders nets without timing, since with timing each
