@@ -7,7 +7,7 @@ placement estimates unless the row says otherwise. Cell area is the
 standard cells' area. The picture ``placement.png`` shows the placement
 after the clock tree (standard-cell outlines in magenta, made by
 ``flow/placement_picture.py`` from the DEF of ``build/cts/mirbat_scl.odb``),
-and ``layout.png`` the routed layout from the GDS of the fourth sign-off
+and ``layout.png`` the routed layout from the GDS of the sixth sign-off
 run (``flow/layout_picture.py``, the recipe of ``make layout-picture``, run
 on a copy of that run's GDS). ``signoff.csv`` holds that run's main figures,
 written by ``make signoff SIGNOFF_ARGS=--record``, for sign-off's record
@@ -223,3 +223,14 @@ check.
        nets
      - 831,839
      - ``fifth_signoff.rst``
+   * - sixth sign-off run, band roots beside their loads, commit
+       ``4d77d4b`` with ``e671bf1``'s pending rows
+     - sign-off
+     - +0.243 (sign-off, slow)
+     - -0.10 (final stage)
+     - +0.039 (sign-off)
+     - 0
+     - 55 shorts, 121 router markers, 4 DRC, 4 LVS shorts; 4 antenna
+       nets; own clock check met (2.924 ns, 0.568 ns)
+     - 833,236
+     - ``sixth_signoff.rst``
