@@ -111,6 +111,9 @@ violation in the GDS. The routing shorts that remain moved partly off
 the pin edges: Metal5 shorts now also lie over ACC_1O, away from its pin
 edge (for example at 949.6, 399.4 and 1034.8, 408.2 um), where east-west
 nets that left the edge rows jog across the macro. LVS saw four more
-shorts than in the fourth run, and one of them is still VDD with VSS at
-``_25200_`` in S, which no run has moved. The ECO started from a worse
+shorts than in the fourth run, and one of them again joins VDD, VSS and
+a signal net, here ``u_deinterlace.prev_y2[9]`` (sign-off names the
+supplies at ``_25200_``'s pins, where it probes them;
+``sixth_signoff.rst`` traces such a group to a wire that touches both
+kinds of supply bar). The ECO started from a worse
 setup slack (-3.29 against -1.09 ns) and repaired it.

@@ -148,16 +148,29 @@ with S earlier more leaves lay more than 0.40 ns before the latest sink.
 Of sign-off's 128 routing violations, the Metal4 shorts lie at the R0
 pin edges (row E 35, row A 23, row C 9, CS_V 8), still against the
 supply bars, and the Metal5 shorts in the pocket, at row D's pin edge and
-over ACC_1O. LVS has four shorts, among them VDD with VSS at ``_25200_``
-in S, which has appeared in every run since the third. The four DRC
+over ACC_1O. LVS has four shorts. One joins VDD, VSS and
+``u_config.cfg_fs_base[25]``, whose Metal4 wire at ACC_0E's pin edge
+touches a VDD bar (681.6, 660.2 um) and a VSS bar (654.2, 657.8 um) of
+the SRAM; sign-off names the supplies at ``_25200_``'s pins in S
+(756.48, 54.81 um), which is only where it probes them, not where they
+meet. Every run since the third has had such a VDD-VSS group, each time
+named at ``_25200_``; in the fourth it went through
+``u_deinterlace.prev_y2[2]``, which touched a VDD bar at LB_T1's pin
+edge (1619.9, 1292.8 um). The four DRC
 violations are Metal2 spacing on two tie cells' nets at the pin edges of
 LB_P0 and LB_P1. The slew and capacitance misses remain on long data nets
 (``u_fetch.line_base``, the coefficient stores' data inputs) and on
-placement buffers that drive them. The clock slew of 223 ps at typical is
+placement buffers that drive them: ``_00601_``, for example, runs from an
+``sg13g2_xnor2_1`` in C2 at (402, 561) um to ``u_fetch.line_base[20]_reg``
+in S at (557, 146) um, round rows D and E through VW, with 343 fF of
+wire, and the ECO's repair, on extracted parasitics, resized cells on
+such nets but put in only 14 buffers. The clock slew of 223 ps at typical is
 on six registers of ``u_config``.
 
-Next fixes, in order: the VDD-VSS short at ``_25200_``; the tie cells'
-nets at LB_P0 and LB_P1; the Metal4 stacks at the R0 pin edges (a Metal4
-cover of the macro's part of the pin-edge gcell, the fix the fourth run
-pointed to first, is still untried); and repair of the long data nets
-before detailed routing.
+Next fixes, in order: the Metal4 stacks at the R0 pin edges, which make
+both the routing shorts and the VDD-VSS group in LVS (a Metal4 cover of
+the macro's part of the pin-edge gcell, which the third run pointed to,
+is untried; global routing does not count vias against a layer's
+capacity, so it may not move the stacks, and a smaller Metal5 share
+there is the other way); buffering of the long data nets before
+detailed routing; the tie cells' nets at LB_P0 and LB_P1.
