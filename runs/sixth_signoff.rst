@@ -174,3 +174,27 @@ is untried; global routing does not count vias against a layer's
 capacity, so it may not move the stacks, and a smaller Metal5 share
 there is the other way); buffering of the long data nets before
 detailed routing; the tie cells' nets at LB_P0 and LB_P1.
+
+Tried after this run at global route, not kept
+----------------------------------------------
+
+Both trials rebuilt only the global-route stage on a copy of this run's
+build, with 8 threads, and were judged on the stage's own reports.
+
+* Metal5 in the R0 pin-edge rows keeping only the part over the channel
+  (a region adjustment equal to the part over the macro, 0.49 to 0.98,
+  instead of half of it). Metal5's capacity in the congestion report rose
+  to 1,083,345 tracks, against 1,076,305 with the half share, and the
+  Metal5 guides in those rows grew back (rows A and E 1,909 and 2,456
+  gcell lengths, against 1,192 and 1,627; ``fifth_signoff.rst`` has the
+  measure). The router's region adjustment therefore does not act as a
+  larger cut at these values, and the trial went no further.
+* Slew repaired at this stage to 60% of each limit (``-slew_margin 40``
+  instead of 10), since extraction gave 1.3 to 2.0 times the
+  global-route slew on the 18 pins left over the limit here. The repair
+  found 139 slew violations and put in 112 buffers on 106 nets, but after
+  the second route 28 pins were over the limit (18 in this run) and
+  hold fell to -0.61 ns (TNS -33.67 ns; -0.04 ns in this run): the
+  second route, not the repair's target, decides these nets. A repair
+  after the second route, or parasitics for the estimates fitted to
+  extraction, is the next thing to try.
