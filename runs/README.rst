@@ -234,3 +234,14 @@ check.
        nets; own clock check met (2.924 ns, 0.568 ns)
      - 833,236
      - ``sixth_signoff.rst``
+   * - after the sixth run: a larger Metal5 cut at the R0 pin edges, and
+       a 40% slew margin in the global-route repair (copies of the sixth
+       run's build)
+     - global route
+     - -0.23 and -0.20 (global routes)
+     - -0.58 and -0.50
+     - -0.39 and -0.61 (global routes)
+     - 0
+     - not routed; neither kept
+     -
+     - ``sixth_signoff.rst``
