@@ -204,4 +204,6 @@ the period; line timing (2,963 and 2,586 cycles); the fetch load; the
 line-buffer port schedules; the tile rate against 60% ready; pin counts on
 both edges; revision B's tile route within its instance budget. Clock
 insertion delay was estimated at 2.2 to 3.3 ns against 3.0 ns and is left to
-the first clock tree.
+the first clock tree. The tree over the whole core reached 4.912 ns after
+extraction (``runs/third_signoff.rst``); the band trees reach 2.924 ns with
+0.568 ns of skew (``runs/sixth_signoff.rst``, ``scripts/clock_tree.tcl``).
