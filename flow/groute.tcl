@@ -136,37 +136,6 @@ if {$overflows > 100} {
   error "global routing left $overflows overflows"
 }
 
-# Slew again, on the second route's parasitics. The routes that the first
-# repair saw are not the ones that detailed routing follows: in the sixth
-# sign-off run 18 pins were over the slew limit after the second route,
-# and extraction after detailed routing gave them 1.3 to 2.0 times its
-# slew (1.6 on u_fetch.line_base[20]_reg/D, 2.69 against 4.48 ns), while
-# the ECO's repair on extracted parasitics seldom buffers such nets
-# (runs/sixth_signoff.rst). A tighter margin in the first repair left 28
-# pins over after the second route. So the second route's nets are
-# repaired to 60% of each slew limit, which covers a ratio of 1.67, and
-# routed a third time; on the sixth run's tree this left 5 pins over.
-estimate_parasitics -global_routing
-unset_case_analysis $mode_pins
-repair_design -slew_margin 40 -cap_margin 10
-set_case_analysis 0 $mode_pins
-sram_masters_as BLOCK
-puts "cells moved off the macros: [move_off_macros]"
-detailed_placement
-check_placement -verbose
-file delete -force $build/groute/congestion.rpt
-route_globally -allow_congestion
-set overflows 0
-if {[file exists $build/groute/congestion.rpt]} {
-  set report [open $build/groute/congestion.rpt]
-  set overflows [regexp -all {violation type} [read $report]]
-  close $report
-}
-puts "global route overflows after the third route: $overflows"
-if {$overflows > 100} {
-  error "global routing left $overflows overflows"
-}
-
 # Antennas, from the global routes, by jumpers to a higher layer only.
 # Diodes need detailed placement, which fails while the SRAM masters read
 # as CORE, so they are left to the detailed-routing stage.
