@@ -245,3 +245,14 @@ check.
      - not routed; neither kept
      -
      - ``sixth_signoff.rst``
+   * - seventh sign-off run, a second slew repair in global routing,
+       commit ``4729780`` (reverted)
+     - sign-off
+     - -1.525 (sign-off, slow)
+     - -11.36 (final stage)
+     - +0.021 (sign-off)
+     - 0
+     - 57 shorts, 107 router markers, no DRC, 10 LVS shorts; 3 antenna
+       nets; own clock check missed (3.885 ns, 1.442 ns)
+     - 835,943
+     - ``seventh_signoff.rst``
