@@ -64,12 +64,6 @@ sram_masters_as CORE
 global_route -start_incremental
 
 # Repairs
-# Clock pins with too slow an edge get a buffer beside them, and nets
-# over a limit get buffers along their own wires (flow/route_buffers.tcl),
-# before the repairs below.
-source flow/route_buffers.tcl
-buffer_clock_sinks
-buffer_long_routes $reports/route_violators.rpt
 # The mode pins are freed for electrical repair and held again for timing,
 # as in the earlier stages.
 set mode_pins [get_ports {test_mode scan_en}]
@@ -77,10 +71,6 @@ unset_case_analysis $mode_pins
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 $mode_pins
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning
-source flow/buffer_chains.tcl
-if {[remove_delay_chains]} {
-  repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffering
-}
 # The hold margin trades hold misses against routing. On the same routed
 # layout, 0.10 ns took 820 hold buffers and 2,062 rerouted nets, ended the
 # ECO's route at 4,082 violations and left sign-off 11 hold misses of up
@@ -133,7 +123,7 @@ foreach cover $covers {
   odb::dbObstruction_destroy $cover
 }
 clear_congested_guides
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter 16 -verbose 1
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 6 -verbose 1
 
 check_antennas -report_file $reports/antenna.rpt
 

@@ -55,32 +55,29 @@ foreach inst [$block getInsts] {
 # An R0 macro's pin edge lies in a gcell row that is mostly over the
 # macro (7.08 of 7.2 um for row C, 5.64 for row A), while an MX macro's
 # lies mostly over the channel. East-west nets on Metal5 in that row need
-# via stacks down to Metal4 there, and over the macro Metal4 is filled by
-# the supply bars and the obstructions between them. In the fourth
+# via stacks down to Metal4 there, and over the macro the first 38.8 um of
+# Metal4 is half supply bars (2.81 um bars, 2.81 um apart). In the fourth
 # sign-off run, 273 of the 377 detailed-routing violations lay within 8 um
-# of an R0 pin edge, Metal4 against those bars and Metal5 between signals
-# (runs/fourth_signoff.rst). A Metal5 share of the row's capacity that
-# left out half of the part over the macro (the fifth and sixth runs) cut
-# the shorts to 55, but the detailed router still took Metal5 tracks over
-# the macro in that row and reached them with Metal4 through the bars
-# (net11091 in the sixth run: Metal4 from 1289.40 to 1298.64 um over
-# LB_T1, whose edge is at 1292.76 um). Closing only the macro's part of
-# the row left the global router a few tracks below the edge, and routes
-# along the row that the detailed router then took over the macro, above
-# the closed part, again through the bars (runs/eighth_signoff.rst).
-# Metal5 is therefore closed over the whole pin-edge gcell row along the
-# macro, by an obstruction that both routers see and that stays in the
-# database, so that east-west nets on Metal5 turn down only in the
-# channels between the macro columns.
-set metal5 [[ord::get_db_tech] findLayer Metal5]
+# of an R0 pin edge, Metal4 against those bars and Metal5 between signals,
+# and 3 within 8 um of an MX pin edge (runs/fourth_signoff.rst). Metal5 in each R0 pin-edge gcell
+# therefore keeps only the share that the bars leave its via stacks: all
+# of the part over the channel and half of the part over the macro.
+# Metal4 is left as it was: the same adjustment on Metal4 gave it
+# 127,568,661 tracks in the congestion report instead of 306,315, a
+# wrapped count.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "R0"} {
     continue
   }
   set box [$inst getBBox]
   set row_low [expr {$origin + int(floor(double([$box yMin] - $origin) / $gcell)) * $gcell}]
-  odb::dbObstruction_create $block $metal5 [$box xMin] $row_low [$box xMax] [expr {$row_low + $gcell}]
-  puts "pin-edge Metal5 obstruction over [$inst getName]: [ord::dbu_to_microns $row_low] to [ord::dbu_to_microns [expr {$row_low + $gcell}]] um"
+  set over_macro [expr {double($row_low + $gcell - [$box yMin]) / $gcell}]
+  set adjustment [format %.2f [expr {0.5 * $over_macro}]]
+  set region [lmap coordinate [list [$box xMin] [expr {$row_low + 200}] [$box xMax] [expr {$row_low + $gcell - 200}]] {
+    ord::dbu_to_microns $coordinate
+  }]
+  set_global_routing_region_adjustment $region -layer Metal5 -adjustment $adjustment
+  puts "pin-edge gcell row of [$inst getName]: [format %.2f [ord::dbu_to_microns $row_low]] um, [format %.0f [expr {100 * $over_macro}]]% over the macro, adjustment $adjustment"
 }
 
 proc sram_masters_as {type} {
@@ -115,10 +112,6 @@ unset_case_analysis $mode_pins
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $mode_pins
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-source flow/buffer_chains.tcl
-if {[remove_delay_chains]} {
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
-}
 repair_timing -hold -hold_margin 0.05
 sram_masters_as BLOCK
 puts "cells moved off the macros: [move_off_macros]"
