@@ -256,3 +256,27 @@ check.
        nets; own clock check missed (3.885 ns, 1.442 ns)
      - 835,943
      - ``seventh_signoff.rst``
+   * - before the eighth run: leaf balancing with a buffer amid each
+       cluster of sinks; Metal5 closed over the macro's part of the R0
+       pin-edge rows (copies of the sixth run's build)
+     - detailed route
+     - -0.90, then -0.08 with the delay chain removed (global routes)
+     - -1.88, then -0.10
+     - -0.48 and -0.55 (global routes)
+     - 0
+     - 78 router markers after 16 rounds (60 Metal4 on the supply
+       bars); neither kept
+     -
+     - ``eighth_signoff.rst``
+   * - eighth sign-off run, Metal5 closed over the R0 pin-edge rows,
+       16 routing rounds, antenna rounds, ECO buffers, commit
+       ``63abc22`` (reverted)
+     - sign-off
+     - -5.616 (sign-off, slow)
+     - -32.80 (final stage)
+     - -0.412 (sign-off)
+     - 0
+     - 43 shorts, 180 router markers, no DRC, 2 LVS shorts; no antenna
+       net; own clock check missed (3.366 ns, 0.965 ns)
+     - 836,914
+     - ``eighth_signoff.rst``
