@@ -203,11 +203,16 @@ pin-edge row (net11091: Metal3 from 864.0 to 1,260.0 um in the row
 and climbed to Metal5 over the macro above the closed row. The gcell row
 that holds an R0 macro's pins is 76 to 98% macro, so the global router
 counts Metal3 and Metal5 tracks there that the detailed router can't
-use. A gcell of 7.74 um with its origin at 0.78 um would put every R0
-pin edge within 0.96 um below a gcell boundary, so that the pins' gcell
-row lies almost wholly in the channel and the Metal4 cover could start
-at the macro's edge (worked out from the macros' places, not tried; the
-flow does not set the router's gcell size today).
+use. The router's gcell here is 7.2 um (15 tracks of 0.48 um), and the
+flow sets only the grid's origin. A gcell of 7.74 um with its origin at
+0.78 um would put every R0 pin edge within 0.96 um below a gcell
+boundary, so that the pins' gcell row would lie almost wholly in the
+channel and the Metal4 cover could start at the macro's edge; with 7.2
+um gcells, the same needs the four R0 macro rows moved on the 3.78 um
+row grid, by 3 or 4 rows each (11 to 15 um, rows E and A down, CS_V and
+row C up) with the grid origin at 3.72 to 3.79 um, so that each pin edge
+lies 0.3 to 0.8 um below a boundary. Both were worked out from the
+macros' places and not tried.
 
 The ECO's buffers rerouted 473 nets, against the sixth run's 262, and
 the incremental global route sent the new nets further round than the
@@ -237,8 +242,9 @@ Next fixes
 
 In order: the closed Metal5 row with sixteen routing rounds, which
 helped detailed routing, together with gcell rows aligned to the R0 pin
-edges; clock-pin buffers with the ECO's hold repair judged on extracted
-parasitics of the rerouted clock nets (or the buffers placed before the
-detailed route); antenna rounds that reroute only the nets of the new
-diodes; and no buffers along detoured wires until the incremental global
-route keeps the new nets on the old path.
+edges (by moving the R0 macro rows); clock-pin buffers with the ECO's
+hold repair judged on extracted parasitics of the rerouted clock nets
+(or the buffers placed before the detailed route); antenna rounds that
+reroute only the nets of the new diodes; and no buffers along detoured
+wires until the incremental global route keeps the new nets on the old
+path.
