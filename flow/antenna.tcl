@@ -17,7 +17,7 @@ if {[check_antennas -report_file $reports/antenna_routed.rpt]} {
   repair_antennas sg13g2_antennanp -ratio_margin 20
   check_placement -verbose
   clear_congested_guides
-  detailed_route -output_drc $reports/drc.rpt -droute_end_iter 6 -verbose 1
+  detailed_route -output_drc $reports/drc.rpt -droute_end_iter 16 -verbose 1
 }
 check_antennas -report_file $reports/antenna.rpt
 

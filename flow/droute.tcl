@@ -13,12 +13,15 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 clear_congested_guides
 
 set reports $build/droute
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter 6 -verbose 1
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 16 -verbose 1
 
-# The search is stopped after six rounds. Unbounded, it went from 75,797
-# violations to 956 in ten rounds, losing a tenth a round at 4 minutes
-# each, and would have run to its limit of 64. Antennas are checked, and
-# the diodes that they need are left to the ECO stage, since each repair
+# The search is stopped after 16 rounds. Rerun on the sixth sign-off
+# run's ECO database with no bound (runs/eighth_signoff.rst), the antenna
+# stage's routing went from 121 markers after six rounds, where the flow
+# stopped up to then, to 54 after fourteen, at under a minute a round,
+# and then swung between 54 and 110 to the 27th round; the first rounds
+# at full size take 5 to 10 minutes each. Antennas are checked, and the
+# diodes that they need are left to the antenna stage, since each repair
 # round routes the design in detail again.
 check_antennas -report_file $reports/antenna.rpt
 

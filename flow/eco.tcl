@@ -24,44 +24,18 @@ proc report_summary {file} {
 report_summary $reports/before.rpt
 
 # The router works on the repairs from the start. The SRAM masters read as
-# CORE with Metal4 covers while it routes globally, as in groute.tcl, and
-# as BLOCK for detailed placement.
+# CORE with the covers of flow/sram_routing.tcl while it routes globally,
+# as in groute.tcl, and as BLOCK for detailed placement.
 remove_fillers
-set sram_masters {}
-set covers {}
-set metal4 [[ord::get_db_tech] findLayer Metal4]
-set gcell [ord::microns_to_dbu 7.2]
-set origin [ord::microns_to_dbu 2.4]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  if {$master ni $sram_masters} {
-    lappend sram_masters $master
-  }
-  set box [$inst getBBox]
-  set y1 [$box yMin]
-  set y2 [$box yMax]
-  if {[$inst getOrient] eq "R0"} {
-    set y1 [expr {$origin + int(ceil(double($y1 - $origin) / $gcell)) * $gcell}]
-  } else {
-    set y2 [expr {$origin + int(floor(double($y2 - $origin) / $gcell)) * $gcell}]
-  }
-  lappend covers [odb::dbObstruction_create $block $metal4 [$box xMin] $y1 [$box xMax] $y2]
-}
-proc sram_masters_as {type} {
-  foreach master $::sram_masters {
-    $master setType $type
-  }
-}
+source flow/sram_routing.tcl
+sram_route_begin
 
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before $inst [[$inst getMaster] getName]
 }
 sram_masters_as CORE
-global_route -start_incremental
+global_route -start_incremental -grid_origin [route_grid_origin]
 
 # Repairs
 # The mode pins are freed for electrical repair and held again for timing,
@@ -117,13 +91,11 @@ foreach net [dict keys $nets] {
 puts "ECO: [llength $changed] cells added or resized, [dict size $nets] nets routed again"
 
 sram_masters_as CORE
-global_route -end_incremental -allow_congestion
-sram_masters_as BLOCK
-foreach cover $covers {
-  odb::dbObstruction_destroy $cover
-}
+global_route -end_incremental -allow_congestion -grid_origin [route_grid_origin]
+sram_route_end
+align_gcell_grid
 clear_congested_guides
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter 6 -verbose 1
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 16 -verbose 1
 
 check_antennas -report_file $reports/antenna.rpt
 

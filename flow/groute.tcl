@@ -19,38 +19,12 @@ set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.05
 
-# The router closes the layer above every obstruction of a BLOCK master, so
-# the SRAMs' Metal4 obstructions shut Metal5 over them, although the macros
-# leave it free, and every east-west net went round a macro column. While
-# this session routes, the SRAM masters read as CORE, whose obstructions
-# close only their own layer. Their Metal4 is then closed by a cover of our
-# own, because the router does not count the supply bars that fill the
-# gaps between the obstructions. The cover leaves out the gcell that holds
-# the pins and reaches into the macro, since the router would otherwise
-# close every way out of it. Both are undone before the database is saved.
-set metal4 [[ord::get_db_tech] findLayer Metal4]
-set gcell [ord::microns_to_dbu 7.2]
-set origin [ord::microns_to_dbu 2.4]
-set sram_masters {}
-set covers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  if {$master ni $sram_masters} {
-    lappend sram_masters $master
-  }
-  set box [$inst getBBox]
-  set y1 [$box yMin]
-  set y2 [$box yMax]
-  if {[$inst getOrient] eq "R0"} {
-    set y1 [expr {$origin + int(ceil(double($y1 - $origin) / $gcell)) * $gcell}]
-  } else {
-    set y2 [expr {$origin + int(floor(double($y2 - $origin) / $gcell)) * $gcell}]
-  }
-  lappend covers [odb::dbObstruction_create $block $metal4 [$box xMin] $y1 [$box xMax] $y2]
-}
+# The SRAM masters read as CORE while the router runs, with Metal4 covers
+# of our own and the gcell grid of flow/sram_routing.tcl.
+source flow/sram_routing.tcl
+sram_route_begin
+set gcell $gcell_size
+set origin $gcell_origin_y
 
 # An R0 macro's pin edge lies in a gcell row that is mostly over the
 # macro (7.08 of 7.2 um for row C, 5.64 for row A), while an MX macro's
@@ -80,20 +54,12 @@ foreach inst [$block getInsts] {
   puts "pin-edge gcell row of [$inst getName]: [format %.2f [ord::dbu_to_microns $row_low]] um, [format %.0f [expr {100 * $over_macro}]]% over the macro, adjustment $adjustment"
 }
 
-proc sram_masters_as {type} {
-  foreach master $::sram_masters {
-    $master setType $type
-  }
-}
-
-# The grid starts 2.4 um up, so that a gcell edge lies just above row A and
-# the strip between it and the north pins is a gcell row of its own. Timing
-# is left out of the net order: with it, each congestion round took a
-# minute instead of a few seconds.
+# Timing is left out of the net order: with it, each congestion round took
+# a minute instead of a few seconds.
 proc route_globally {args} {
-  global origin build
+  global build
   sram_masters_as CORE
-  global_route -grid_origin [list 0 $origin] -congestion_iterations 100 -critical_nets_percentage 0 -verbose \
+  global_route -grid_origin [route_grid_origin] -congestion_iterations 100 -critical_nets_percentage 0 -verbose \
     -congestion_report_file $build/groute/congestion.rpt {*}$args
 }
 # The first route may end with a few overflows, which the repair's second
@@ -158,9 +124,7 @@ report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fano
 report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} -digits 3 >> $build/groute/paths.rpt
 write_guides $build/groute/$design.guide
 
-sram_masters_as BLOCK
-foreach cover $covers {
-  odb::dbObstruction_destroy $cover
-}
+sram_route_end
+align_gcell_grid
 global_connect
 save_stage groute
