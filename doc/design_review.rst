@@ -205,5 +205,8 @@ line-buffer port schedules; the tile rate against 60% ready; pin counts on
 both edges; revision B's tile route within its instance budget. Clock
 insertion delay was estimated at 2.2 to 3.3 ns against 3.0 ns and is left to
 the first clock tree. The tree over the whole core reached 4.912 ns after
-extraction (``runs/third_signoff.rst``); the band trees reach 2.924 ns with
-0.568 ns of skew (``runs/sixth_signoff.rst``, ``scripts/clock_tree.tcl``).
+extraction (``runs/third_signoff.rst``); the band trees reached 2.924 ns with
+0.568 ns of skew in the sixth sign-off run (``runs/sixth_signoff.rst``) and
+2.989 ns with 0.698 ns in the ninth, whose global route sent one gated
+clock's root net 1.79 mm round (``runs/ninth_signoff.rst``,
+``scripts/clock_tree.tcl``).

@@ -18,8 +18,8 @@ Clocks and resets
      - 100 MHz, from the top's core clock tree. The block's own tree starts at
        the north pin, over the middle column, whose wire runs to a
        ``sg13g2_buf_16`` at the top of VE. Its insertion delay is to be at
-       most 3.0 ns at the slow corner; the sixth sign-off run measured
-       2.924 ns with extracted parasitics (``runs/sixth_signoff.rst``).
+       most 3.0 ns at the slow corner; the ninth sign-off run measured
+       2.989 ns with extracted parasitics (``runs/ninth_signoff.rst``).
    * - ``vid_clk``
      - 74.25 MHz from the lane's video receiver, asynchronous to ``clk``.
    * - ``rst_n``

@@ -7,9 +7,9 @@ placement estimates unless the row says otherwise. Cell area is the
 standard cells' area. The picture ``placement.png`` shows the placement
 after the clock tree (standard-cell outlines in magenta, made by
 ``flow/placement_picture.py`` from the DEF of ``build/cts/mirbat_scl.odb``),
-and ``layout.png`` the routed layout from the GDS of the sixth sign-off
-run (``flow/layout_picture.py``, the recipe of ``make layout-picture``, run
-on a copy of that run's GDS). ``signoff.csv`` holds that run's main figures,
+and ``layout.png`` the routed layout from the GDS of the ninth sign-off
+run (``flow/layout_picture.py``, with the arguments of ``make
+layout-picture``, run on that run's GDS). ``signoff.csv`` holds that run's main figures,
 written by ``make signoff SIGNOFF_ARGS=--record``, for sign-off's record
 check.
 
@@ -280,3 +280,27 @@ check.
        net; own clock check missed (3.366 ns, 0.965 ns)
      - 836,914
      - ``eighth_signoff.rst``
+   * - beside the ninth run: the gcell grid's origin at 4.8 um, then at
+       0.4 um, with the grid written to the database (a checkout of its
+       own on a copy of the sixth run's build)
+     - detailed route
+     - -0.18, then -0.27 (global routes)
+     -
+     - -0.23, then -0.06 (global routes)
+     - 0
+     - 51,951 markers after the first round (stopped); 16 after the last
+       at 0.4 um (rows C, A and D)
+     -
+     - ``ninth_signoff.rst``
+   * - ninth sign-off run, detailed router on the global router's gcell
+       grid, supply bars counted in the pin-edge rows, 16 routing rounds,
+       commit ``0570169``
+     - sign-off
+     - +0.114 (sign-off)
+     - -0.60 (final stage)
+     - +0.020 (sign-off)
+     - 0
+     - 5 shorts, 11 router markers, no DRC, 2 LVS shorts; 2 antenna nets;
+       own clock check missed skew (2.989 ns, 0.698 ns)
+     - 833,354
+     - ``ninth_signoff.rst``

@@ -1,15 +1,15 @@
 name,figure,value
 mirbat_scl,bench_line_cycles,1920
-mirbat_scl,cell_area_um2,833236
+mirbat_scl,cell_area_um2,833354
 mirbat_scl,core_area_um2,4.26712e+06
 mirbat_scl,die_area_um2,4.30262e+06
 mirbat_scl,excepted_endpoints,162
 mirbat_scl,exceptions,19
-mirbat_scl,hold_slack_ns,0.038713
+mirbat_scl,hold_slack_ns,0.019743
 mirbat_scl,max_delays_ns,73.468
 mirbat_scl,period_ns,10
-mirbat_scl,power_mw,58.1156
-mirbat_scl,setup_slack_ns,0.242923
+mirbat_scl,power_mw,58.014
+mirbat_scl,setup_slack_ns,0.114317
 mirbat_scl,synth_cells,33108
 mirbat_scl,timed_endpoints,30761
-mirbat_scl,wire_length_um,3.54017e+06
+mirbat_scl,wire_length_um,3.52736e+06
