@@ -5,8 +5,8 @@
 # its grid starts at gcell_origin_y. The router writes the grid to the
 # database without that origin, and the detailed router takes its gcells
 # from the database: up to the eighth sign-off run each guide therefore
-# reached into a second gcell row on the detailed router's grid, and at
-# the R0 macros' pin edges the guides reached 7 to 14 um into the macro
+# spread over two gcell rows of the detailed router's grid, and the guides
+# of the R0 macros' pin-edge rows reached 10 to 12 um into the macros
 # (runs/ninth_signoff.rst). align_gcell_grid writes the grid that the
 # router used.
 set gcell_size [ord::microns_to_dbu 7.2]
