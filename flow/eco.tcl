@@ -38,10 +38,10 @@ sram_masters_as CORE
 global_route -start_incremental -grid_origin [route_grid_origin]
 
 # Repairs
-# The SRAMs' inputs over their slew limit get buffers of their own first
-# (flow/sram_buffers.tcl).
-source flow/sram_buffers.tcl
-buffer_sram_inputs $sram_masters
+# Buffers at the SRAM inputs and beside the drivers of nets over a slew
+# or capacitance limit come first (flow/eco_buffers.tcl).
+source flow/eco_buffers.tcl
+eco_buffers $sram_masters $reports/eco_buffers.rpt
 # The mode pins are freed for electrical repair and held again for timing,
 # as in the earlier stages.
 set mode_pins [get_ports {test_mode scan_en}]

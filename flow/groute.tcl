@@ -29,30 +29,33 @@ set origin $gcell_origin_y
 # An R0 macro's pin edge lies in a gcell row that is mostly over the
 # macro (7.08 of 7.2 um for row C, 5.64 for row A), while an MX macro's
 # lies mostly over the channel. East-west nets on Metal5 in that row need
-# via stacks down to Metal4 there, and over the macro Metal4 is filled by
-# the supply bars and the obstructions between them. In the fourth
+# via stacks down to Metal4 there, and over the macro the first 38.8 um of
+# Metal4 is half supply bars (2.81 um bars, 2.81 um apart). In the fourth
 # sign-off run, 273 of the 377 detailed-routing violations lay within 8 um
 # of an R0 pin edge, Metal4 against those bars and Metal5 between signals
-# (runs/fourth_signoff.rst). A Metal5 share of the row's capacity that
-# left out half of the part over the macro cut the shorts to 55 in the
-# sixth run and, with the detailed router on the global router's gcells,
-# to 5 in the ninth, all of them Metal4 wires that climbed through the
-# bars to a Metal5 track over the macro inside the pin-edge rows of rows C
-# and A (runs/ninth_signoff.rst). Metal5 is therefore closed over the
-# whole pin-edge gcell row along each R0 macro, by an obstruction that
-# both routers see and that stays in the database, so that east-west nets
-# on Metal5 turn down only in the channels. The eighth run closed the same
-# rows, when the detailed router's gcells were not the global router's
-# and its guides reached past them (runs/eighth_signoff.rst).
-set metal5 [[ord::get_db_tech] findLayer Metal5]
+# (runs/fourth_signoff.rst). Metal5 in each R0 pin-edge gcell therefore
+# keeps only the share that the bars leave its via stacks: all of the
+# part over the channel and half of the part over the macro. Closing
+# Metal5 over the whole row instead, by an obstruction that both routers
+# see, did not help: with the detailed router on the global router's
+# gcells it ended at 77 markers against 11, Metal4 wires that now climbed
+# through the bars to Metal5 just above the closed row
+# (runs/tenth_run.rst). Metal4 is left as it was: the same adjustment
+# on Metal4 gave it 127,568,661 tracks in the congestion report instead
+# of 306,315, a wrapped count.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "R0"} {
     continue
   }
   set box [$inst getBBox]
-  lassign [pin_edge_row $inst] row_low row_high
-  odb::dbObstruction_create $block $metal5 [$box xMin] $row_low [$box xMax] $row_high
-  puts "pin-edge Metal5 obstruction over [$inst getName]: [ord::dbu_to_microns $row_low] to [ord::dbu_to_microns $row_high] um"
+  set row_low [expr {$origin + int(floor(double([$box yMin] - $origin) / $gcell)) * $gcell}]
+  set over_macro [expr {double($row_low + $gcell - [$box yMin]) / $gcell}]
+  set adjustment [format %.2f [expr {0.5 * $over_macro}]]
+  set region [lmap coordinate [list [$box xMin] [expr {$row_low + 200}] [$box xMax] [expr {$row_low + $gcell - 200}]] {
+    ord::dbu_to_microns $coordinate
+  }]
+  set_global_routing_region_adjustment $region -layer Metal5 -adjustment $adjustment
+  puts "pin-edge gcell row of [$inst getName]: [format %.2f [ord::dbu_to_microns $row_low]] um, [format %.0f [expr {100 * $over_macro}]]% over the macro, adjustment $adjustment"
 }
 
 # Timing is left out of the net order: with it, each congestion round took
