@@ -304,3 +304,15 @@ check.
        own clock check missed skew (2.989 ns, 0.698 ns)
      - 833,354
      - ``ninth_signoff.rst``
+   * - tenth run, Metal5 closed over the R0 pin-edge rows on the aligned
+       grid, SRAM input buffers, antenna rounds, commit ``482f6a2``
+       (stopped in the ECO)
+     - ECO
+     - -0.42 (global routes); -1.85 (ECO before repair)
+     - -1.34; -58.91
+     - -0.28 (global routes)
+     - 0
+     - 77 router markers after 16 rounds (ninth run 11); the Metal5
+       closure taken back
+     -
+     - ``tenth_run.rst``
