@@ -86,8 +86,9 @@ proc db_pin_of {name} {
 }
 
 # masters: the SRAM masters, which may read as CORE while this runs.
-# report_file: where the violators' report is kept.
-proc eco_buffers {masters report_file} {
+# report_file: where the violators' report is kept. kinds: which of the
+# three kinds of buffer go in, of sram, driver and clock.
+proc eco_buffers {masters report_file kinds} {
   global sram_input_slew sram_input_buffer driver_buffer sram_output_buffer
   sta::worst_slack_cmd max
 
@@ -214,6 +215,16 @@ proc eco_buffers {masters report_file} {
       }]
       lappend clock_targets [list [$net getName] $pins $location]
     }
+  }
+
+  if {"sram" ni $kinds} {
+    set sram_targets {}
+  }
+  if {"driver" ni $kinds} {
+    set driver_targets {}
+  }
+  if {"clock" ni $kinds} {
+    set clock_targets {}
   }
 
   # The driver buffers first: the SRAM input buffers then take their pins
