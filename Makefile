@@ -133,7 +133,7 @@ $(DROUTE): $(BUILD)/droute/inputs.sha
 # The ECO stage extracts the routed design in a session of its own, since
 # extraction drops the router's patches from the database in memory
 $(BUILD)/eco/inputs.sha: $(DROUTE) FORCE
-	$(call hash_inputs,,$(COMMON) flow/sram_routing.tcl flow/eco_buffers.tcl flow/extract.tcl flow/eco.tcl $(SDC) $(DROUTE))
+	$(call hash_inputs,,$(COMMON) flow/sram_routing.tcl flow/extract.tcl flow/eco.tcl $(SDC) $(DROUTE))
 
 $(ECO): $(BUILD)/eco/inputs.sha
 	@echo "eco: $(OPENROAD) flow/extract.tcl flow/eco.tcl"

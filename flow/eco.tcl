@@ -38,15 +38,6 @@ sram_masters_as CORE
 global_route -start_incremental -grid_origin [route_grid_origin]
 
 # Repairs
-# Buffers at the SRAM inputs over their slew limit come first
-# (flow/eco_buffers.tcl). On the ninth sign-off run's routed database
-# they alone (131) left the ECO's detailed routing at 23 markers, against
-# 14 without them; with the buffers beside the drivers of nets over a
-# limit (63) and at slow clock pins (12) as well, at 230 after thirteen
-# rounds (runs/eleventh_signoff.rst). Those two kinds are therefore left
-# out.
-source flow/eco_buffers.tcl
-eco_buffers $sram_masters $reports/eco_buffers.rpt sram
 # The mode pins are freed for electrical repair and held again for timing,
 # as in the earlier stages.
 set mode_pins [get_ports {test_mode scan_en}]

@@ -316,3 +316,14 @@ check.
        closure taken back
      -
      - ``tenth_run.rst``
+   * - eleventh sign-off run, the ninth run's routing, SRAM input buffers
+       in the ECO, antenna rounds, commit ``20f6ce4`` (not adopted)
+     - sign-off
+     - -1.408 (sign-off)
+     - -8.24 (final stage)
+     - +0.021 (sign-off)
+     - 0
+     - 11 shorts, 46 router markers, no DRC, 2 LVS shorts; no antenna
+       net; own clock check missed skew (2.995 ns, 0.694 ns)
+     - 834,591
+     - ``eleventh_signoff.rst``
