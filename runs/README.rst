@@ -327,3 +327,14 @@ check.
        net; own clock check missed skew (2.995 ns, 0.694 ns)
      - 834,591
      - ``eleventh_signoff.rst``
+   * - after the eleventh run: SRAM input buffers at the global-routing
+       stage (a checkout of its own on a copy of the sixth run's build)
+     - detailed route
+     - -0.22 (global routes); -1.62 (extracted after detailed routing)
+     - -0.28; -32.84
+     - -0.21; -0.43
+     - 0
+     - 30 router markers (ninth run 11); SRAM slew misses before the
+       ECO 6 (ninth run 49)
+     -
+     - ``eleventh_signoff.rst``

@@ -125,13 +125,54 @@ Not adopted: ``runs/signoff.csv`` keeps the ninth run's figures, and the
 ECO and antenna stages go back to the ninth run's in the commit that
 lands this record. The code of the buffers stays in the history at ``20f6ce4``.
 
+Tried after the run, to detailed routing
+----------------------------------------
+
+In a checkout of its own, on a copy of the sixth run's build up to the
+tree, with 8 threads: the SRAM input buffers of ``flow/eco_buffers.tcl``
+(kind ``sram``, at ``20f6ce4``) put in at the global-routing stage instead,
+after the first route and before its repairs, for each SRAM data or
+address input over 0.30 ns of slew on the global route's parasitics. The
+legalizer inside insert_buffer stopped the session (SIGFPE in
+``dpl::Opendp::pointOffMacro``) while the SRAM masters read as CORE, and
+again with them read as BLOCK until a detailed placement had run first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial
+     - ninth run
+   * - buffers at SRAM inputs
+     - 258
+     - none
+   * - global route: setup, hold (global-route parasitics); clock guides
+     - -0.22 ns, -0.21 ns (TNS -4.64); 205.5 mm, two nets 1.58 and 1.61
+       mm longer than in the sixth run (clknet_3_3_0_clk_band_S_regs and
+       the ninth run's clknet_0_u_config.g_control_gate[0].u_gate.gclk)
+     - -0.37, -0.36 (-2.44); 204.8 mm, one net 1.79 mm longer
+   * - detailed routing
+     - 36,800 markers after the first round, 30 after the last (28
+       within 8 um of an R0 pin edge)
+     - 36,726; 11
+   * - after detailed routing, extracted (the ECO's starting point):
+       setup, hold; slew and capacitance violators at the loaded corners
+       (of them at SRAM pins)
+     - -1.62 ns (TNS -32.84), -0.43 ns (TNS -16.05); 123 (6) and 66 (6)
+     - -2.08 (-25.34), -0.19 (-3.36); 155 (49) and 55 (5)
+
+The buffers before detailed routing took the SRAM pins' slew misses from
+49 to 6 without an ECO reroute, but detailed routing ended with 30
+markers instead of 11 and hold started 0.24 ns worse; the ECO, antenna
+and sign-off stages were not run on it.
+
 Next fixes
 ----------
 
-In order: buffers at the SRAM inputs put in at the global-routing stage,
-on its parasitics with a lower bound (extraction gave 1.3 to 2.0 times
-the global-route slew, ``sixth_signoff.rst``), so that detailed routing
-routes them with the rest; an ECO whose incremental global route keeps
+In order: buffers at the SRAM inputs put in at the global-routing stage
+(tried above to detailed routing: the SRAM slews mended, 30 router
+markers), taken through the ECO and sign-off, with fewer buffers where
+the pin edges are crowded; an ECO whose incremental global route keeps
 the old nets' guides; a second antenna round that routes only the nets of
 its new diodes; the clock root net that the ninth run's global route sent
 round (``ninth_signoff.rst``).
