@@ -48,7 +48,7 @@ eco: $(ECO)
 antenna: $(ANTENNA)
 final: $(FINAL) $(GDS)
 gds: $(GDS)
-layout-picture: runs/layout.png
+layout-picture: runs/layout.png runs/placement.png
 
 # Each stage keeps a hash of everything it reads in inputs.sha, rewritten
 # only when the hash changes. A stage therefore reruns when the content of
@@ -173,15 +173,20 @@ $(GDS): $(FINAL) flow/gds.py
 	@mv $@.partial $@
 	@tail -1 $(BUILD)/final/gds.log
 
-runs/layout.png: $(GDS) flow/layout_picture.py
-	@echo "layout picture: klayout -zz -r flow/layout_picture.py"
-	@klayout -zz -r flow/layout_picture.py -rd gds_file=$(GDS) -rd png_file=$@ \
-	  -rd layer_properties=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp > $(BUILD)/final/picture.log 2>&1 \
+# Pictures of the routed layout and of the placement after the tree
+runs/layout.png: $(FINAL) flow/layout_picture.py
+	@echo "layout picture: openroad -python flow/layout_picture.py"
+	@PICTURE_DB=$(FINAL) PICTURE_PNG=$@ $(OPENROAD) -python flow/layout_picture.py > $(BUILD)/final/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/final/picture.log; exit 1; }
 
+runs/placement.png: $(CTS) flow/layout_picture.py
+	@echo "placement picture: openroad -python flow/layout_picture.py"
+	@PICTURE_DB=$(CTS) PICTURE_PNG=$@ $(OPENROAD) -python flow/layout_picture.py > $(BUILD)/cts/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/cts/picture.log; exit 1; }
+
 # Checks and measures, run every time they are asked for
-check-floorplan: $(PLACE)
-	@CHECK_SCAN_DB=$(SCAN) CHECK_PLACE_DB=$(PLACE) $(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan: $(STITCH)
+	@CHECK_SCAN_DB=$(SCAN) CHECK_PLACE_DB=$(PLACE) CHECK_STITCH_DB=$(STITCH) $(OPENROAD) scripts/check_floorplan.tcl
 
 channel-routing: $(GROUTE)
 	@CHANNEL_DB=$(GROUTE) CHANNEL_GUIDES=$(BUILD)/groute/$(DESIGN).guide $(OPENROAD) scripts/channel_routing.tcl
@@ -230,10 +235,11 @@ reset-xcheck:
 scan-flush: $(FINAL)
 	@FLUSH_ODB=$(FINAL) FLUSH_DIR=$(BUILD)/sim/scan_flush scripts/sim/scan_flush.sh
 
-# CI: the flow through placement fails on a constraint that matches
-# nothing or a check_setup complaint (unconstrained endpoints among them),
-# and the floorplan check on an illegal macro or an unconnected supply pin.
-ci-flow: place check-floorplan
+# CI: the flow through placement and scan stitching fails on a constraint
+# that matches nothing or a check_setup complaint (unconstrained endpoints
+# among them), and the floorplan check on an illegal macro, an unconnected
+# supply pin or unbalanced scan chains.
+ci-flow: scan-stitch check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan_stitch \

@@ -395,6 +395,21 @@ the reset synchronizers and are bounded by 10 ns from the pins. ``test_mode``
 and ``scan_en`` are held by case analysis in both modes and need no bound.
 
 
+Scan chains
+-----------
+
+There are eight chains, stitched by location after placement
+(``flow/scan_stitch.tcl``). Chains 0 to 6 share the clk flip-flops in
+equal runs of one tour from ``scan_in[0]``, and chain 7 holds every
+vid_clk flip-flop, so that no chain crosses between the asynchronous
+clocks. Test time follows the longest chain, so the target is that the
+seven clk chains lie within 10% of each other. The vid_clk chain is as
+long as that domain is (498 flip-flops against 898 or 899 on each clk
+chain in the ninth sign-off run) and is not held to it. The floorplan
+check traces each chain from its ``scan_in`` port to its ``scan_out``
+port on the stitched database and holds both rules.
+
+
 Timing after placement
 ----------------------
 

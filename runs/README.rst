@@ -4,12 +4,24 @@ Runs
 Each row is a run that decided something; its record is the file named.
 Figures are at the slow corner (setup) and at both corners (hold), with
 placement estimates unless the row says otherwise. Cell area is the
-standard cells' area. The picture ``placement.png`` shows the placement
-after the clock tree (standard-cell outlines in magenta, made by
-``flow/placement_picture.py`` from the DEF of ``build/cts/mirbat_scl.odb``),
-and ``layout.png`` the routed layout from the GDS of the ninth sign-off
-run (``flow/layout_picture.py``, with the arguments of ``make
-layout-picture``, run on that run's GDS). ``signoff.csv`` holds that run's main figures,
+standard cells' area. The pictures ``layout.png`` (the routed layout of
+the ninth sign-off run, from ``build/final/mirbat_scl.odb``) and
+``placement.png`` (the placement after the clock tree, from
+``build/cts/mirbat_scl.odb``) are made by ``flow/layout_picture.py`` with
+``make layout-picture``, and each names its generator in its caption.
+They show the SRAMs with their short names, the die, revision B's band
+and the standard cells as a density map: each square of three rows takes
+the colour of the top-level unit with most cell area in it, paler as the
+cells cover less of its rows. Filler counts as empty, and clock tree,
+repair buffers and ties are grey. Synthesis flattened the design and kept
+only the names of registers and of some wires, so the script gives each
+other cell the unit of its nearest named neighbours. Over the cells it
+draws the AXI4 R data bus in red, from the ``axi_rdata`` ports through the
+port, channel, fill and write-data registers to the line buffers'
+``A_DIN`` pins, and the tile bus in blue, from the ``A_DOUT`` pins of TB_0
+and TB_1 to the ``tile_tdata`` ports. Both are drawn as their routed
+wires, or in the placement as straight lines from each driver to its
+loads. The power grid is not drawn. ``signoff.csv`` holds that run's main figures,
 written by ``make signoff SIGNOFF_ARGS=--record``, for sign-off's record
 check.
 

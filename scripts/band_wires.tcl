@@ -1,4 +1,4 @@
-# Revision B's band on the routed database: no Metal3 or Metal5 wire, no clock net
+# Revision B's band on the routed database: no cell, no Metal3 or Metal5 wire, no clock net
 # BAND_DB: the routed database
 
 set band_height 18.90
@@ -72,6 +72,14 @@ foreach net [$block getNets] {
   }
 }
 
+# Cells, fillers and taps included
+set band_cells {}
+foreach inst [$block getInsts] {
+  if {[inside_length [$inst getBBox]] > 0} {
+    lappend band_cells [$inst getName]
+  }
+}
+
 set failures 0
 proc item {ok name detail} {
   global failures
@@ -85,6 +93,7 @@ foreach layer {Metal3 Metal5} {
   item [expr {$length($layer) == 0}] "$layer wire" [format "%.2f um in the band" [ord::dbu_to_microns $length($layer)]]
 }
 item [expr {$clock_shapes == 0}] "clock nets" "$clock_shapes clock wire shapes in the band"
+item [expr {![llength $band_cells]}] "cells" "[llength $band_cells] cells in the band [lrange $band_cells 0 4]"
 foreach offender [lrange [lsort -unique $offenders] 0 19] {
   puts "        $offender"
 }

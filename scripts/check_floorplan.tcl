@@ -1,5 +1,6 @@
 # Holds the placed design and the flow's settings to the floorplan targets
-# Databases: CHECK_SCAN_DB (after scan replacement), CHECK_PLACE_DB (placed)
+# Databases: CHECK_SCAN_DB (after scan replacement), CHECK_PLACE_DB (placed),
+# CHECK_STITCH_DB (scan chains stitched)
 
 set failures 0
 set items 0
@@ -409,6 +410,94 @@ foreach bterm [$block getBTerms] {
   }
 }
 item [expr {$sides == 0}] "west and east" "$sides pins on the west or east edge"
+
+# Scan chains, traced from each scan_in port through buffers and flops to
+# its scan_out port. Test time follows the longest chain, so the seven clk
+# chains must lie within 10% of each other; the eighth holds all of
+# vid_clk's flops, whatever their number.
+set stitch_db [odb::dbDatabase_create]
+odb::read_db $stitch_db $::env(CHECK_STITCH_DB)
+set block [[$stitch_db getChip] getBlock]
+
+# The next flop on a chain: the SCD load of a net, or of a net behind
+# buffers that repair put on it. Returns the flop, "end" at the scan_out
+# port, or "" where the chain breaks.
+proc next_on_chain {net end depth} {
+  if {[$end getNet] eq $net} {
+    return end
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return [$iterm getInst]
+    }
+  }
+  if {$depth > 8} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        set found [next_on_chain [$other getNet] $end [expr {$depth + 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc chain_length {block index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set end [$block findBTerm "scan_out\[$index\]"]
+  set flops 0
+  while {1} {
+    set next [next_on_chain $net $end 0]
+    if {$next eq "end"} {
+      return $flops
+    }
+    if {$next eq "" || [incr flops] > 100000} {
+      error "chain $index breaks after $flops flops at net [$net getName]"
+    }
+    set net [[$next findITerm Q] getNet]
+  }
+}
+
+set clk_chains {}
+for {set index 0} {$index < 7} {incr index} {
+  lappend clk_chains [chain_length $block $index]
+}
+set video_chain [chain_length $block 7]
+set video_flops 0
+set nets [list [[$block findBTerm vid_clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets end]
+  set nets [lrange $nets 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm SCD] ne "NULL"} {
+      incr video_flops
+      continue
+    }
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getMTerm] getName] ne "Q"} {
+        lappend nets [$other getNet]
+      }
+    }
+  }
+}
+set longest [tcl::mathfunc::max {*}$clk_chains]
+set shortest [tcl::mathfunc::min {*}$clk_chains]
+item [expr {$shortest >= 0.9 * $longest}] "clk scan chains" "seven chains of $shortest to $longest flops (within 10%)"
+item [expr {$video_chain == $video_flops && $video_chain > 0}] "vid_clk scan chain" \
+  "chain 7 holds $video_chain flops, of the $video_flops scan flops on vid_clk"
 
 puts "floorplan check: $failures of $items items failed"
 exit [expr {$failures ? 1 : 0}]

@@ -86,3 +86,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_line_cycles"
 max = 1950
+
+# Outline at 52% starting utilization (cells over core less macros), 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 4310000
