@@ -2,9 +2,17 @@ Integration notes
 =================
 
 Mirbat-SCL is delivered as a hard block for one lane of the multiviewer's
-downscaler row. This page lists what the chip team needs to place it, feed it
-and time it. Port behaviour is in :doc:`interface`, the arithmetic and field
-timing in :doc:`specification`, and the floorplan in :doc:`floorplan`.
+downscaler row, in two revisions. Revision A is the block as routed by the
+flow. Revision B is an ECO on A's routed database for the top's next
+floorplan, which takes the tile stream from the other end of the south
+edge. It moves the tile pins from the east end of the south edge to its west end
+and tightens the budgets of the AXI4 R inputs and the tile outputs. Both
+revisions are delivered, and the top uses one of them.
+
+This page lists what the chip team needs to place the block, feed it and
+time it, first for revision A and then for what revision B changes. Port
+behaviour is in :doc:`interface`, the arithmetic and field timing in
+:doc:`specification`, and the floorplan in :doc:`floorplan`.
 
 Clocks and resets
 -----------------
@@ -65,6 +73,76 @@ enough that both tile buffers are full when the next line finishes, the rest
 of that field's tile is dropped and ``stat_tile_drop`` is set. At ratio 1/2 a
 line needs 480 beats every 2,963 cycles.
 
+The tile pins are at the east end of the south edge in revision A and at
+its west end in revision B. The stream's behaviour is the same in both.
+
+Placing the block
+-----------------
+
+The block is 2622.72 um wide and 1640.52 um high, with its long side to the
+south, in both revisions. Inside it, signals are routed on Metal1 to Metal5
+and the power grid uses Metal5 and TopMetal1. The abstract obstructs
+Metal1 to TopMetal1 over the whole block, so only TopMetal2 is left to the
+top. ``VDD`` and ``VSS`` are pins on the block's TopMetal1 straps, and the
+top connects them from TopMetal2.
+
+Each of the 246 signal pins is a Metal2 rectangle of 0.2 x 1.0 um at the
+die edge, on the block's Metal2 tracks, which start at its origin with a
+pitch of 0.48 um. The block must therefore be placed with the x of its
+origin on a Metal2 track of the top. Pins are 2.4 um apart, and buses run
+with bit 0 at the west end. The wide interfaces are on the south edge in
+the video fabric's order, and clocks, resets, scan and status on the north
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - group
+     - revision A, x of the first and last pin's centre (um)
+     - revision B
+   * - south
+     - ``vid_data[19:0]``
+     - 639.36 to 684.96
+     - unchanged
+   * - south
+     - ``axi_arid`` to ``axi_arready``, then ``axi_rid`` to ``axi_rready``
+     - 696.96 to 1008.96
+     - unchanged
+   * - south
+     - ``tile_tdata[63:0]``, ``tile_tvalid``, ``tile_tlast``, ``tile_tuser``,
+       ``tile_tready``
+     - 2406.72 to 2567.52, at the east end
+     - at the west end, west of ``vid_data``; positions from revision B's
+       database
+   * - north
+     - ``scan_in``, ``test_mode``, ``scan_en``, ``rst_n``, ``clk``,
+       ``vid_clk``, ``vid_rst_n``, ``stat_*``, ``scan_out``
+     - 1278.72 to 1341.12
+     - unchanged
+
+Pin order
+~~~~~~~~~
+
+The tables below give every signal pin of each revision in order along its
+edge, from west to east on the south and north edges. The position is the
+centre of the pin's rectangle in um from the block's origin. Each table is
+written from the revision's final database by ``flow/pin_table.tcl`` and
+kept in ``doc/pins_a.inc`` and ``doc/pins_b.inc``. ``make pin-tables`` (for
+revision B, ``make pin-tables-b``) writes it again, and ``make check-pins``
+(``check-pins-b``), which ``make views`` (``views-b``) also runs, fails when
+the committed table differs from the database's. The same rows are
+delivered as ``mirbat_scl.pins.csv`` with the views.
+
+Revision A's table was written from the final database of the ninth
+sign-off run (``runs/ninth_signoff.rst``).
+
+.. include:: pins_a.inc
+
+Revision B's table:
+
+.. include:: pins_b.inc
+
 Timing budgets
 --------------
 
@@ -111,12 +189,44 @@ Every output comes from a flip-flop and every input goes into one, except
 ``axi_arready`` and ``tile_tready``, which load a two-entry skid register
 beside their port flip-flops.
 
+Timing the block
+----------------
+
+The timing models describe mode ``func``, with ``test_mode`` and ``scan_en``
+at 0. Each holds the clock-to-output delay of the outputs, the setup and
+hold of the inputs against ``clk`` or ``vid_clk``, and the earliest and
+latest insertion delay of both clocks. Tied outputs (``axi_araddr[8:0]``,
+for example), unused inputs, ``test_mode`` and ``scan_en`` have no arcs,
+and ``VDD`` and ``VSS`` appear as plain input pins. The pin capacitances
+include the block's wire to the first cell. The SDC's driving cell is left
+out while the models are written, since the top times its own drivers into
+those capacitances, and the arcs carry no clock uncertainty or derate
+either. Each arc holds one delay, the latest at its corner, so hold at the
+top from the fast model is slightly optimistic. Where a hold margin at
+these ports is small, it should be checked with the netlist and the fast
+SPEF.
+
+Each model is written in an OpenROAD session that has only its own corner
+loaded. With several corners loaded, ``write_timing_model`` gives every
+model the slow corner's clock-to-output delays, and the fast model would
+then hide hold misses at the top.
+
+The SDC of each mode is the revision's own constraints, read on its final
+database with the slow and fast SPEF and written out again by OpenROAD. The
+budgets above count from the register nearest each clock's mean arrival at
+both corners, which the written file names (``-reference_pin``), so it no
+longer needs the sign-off helper that the committed SDC sources. The timing
+models are written from the ``func`` file.
+
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views/``, all of them from the
-final database (``build/final/mirbat_scl.odb``) of the run that
-``runs/README.rst`` names for the hand-off.
+``make views`` writes revision A's views into ``build/views/a/``, all of
+them from its final database, ``build/final/mirbat_scl.odb``, its slow and
+fast SPEF and ``constraints/mirbat_scl.sdc``. ``make views-b`` writes
+revision B's into ``build/views/b/`` by the same rules, from
+``build/revb/final/`` and ``eco/mirbat_scl.revb.sdc``. Both folders hold
+the same files.
 
 .. list-table::
    :header-rows: 1
@@ -124,24 +234,25 @@ final database (``build/final/mirbat_scl.odb``) of the run that
    * - file
      - contents
    * - ``mirbat_scl.gds``
-     - the layout, a copy of ``build/final/mirbat_scl.gds`` with the kit's
-       cell and SRAM layouts in place
+     - the layout, a copy of the final GDS with the kit's cell and SRAM
+       layouts in place
    * - ``mirbat_scl.lef``
      - the abstract: outline, signal pins on Metal2 at the north and south
        edges, ``VDD`` and ``VSS`` as pins on their TopMetal1 straps, and
-       Metal1 to TopMetal1 obstructed over the whole block, which leaves
-       TopMetal2 to the top
+       Metal1 to TopMetal1 obstructed over the whole block
    * - ``mirbat_scl.v``
      - the netlist
    * - ``mirbat_scl.pg.v``
      - the netlist with the supply connections of every cell and SRAM, for
        LVS at the top
    * - ``mirbat_scl.slow.lib``, ``.typical.lib``, ``.fast.lib``
-     - timing models, one for each corner
+     - timing models of mode ``func``, one for each corner
    * - ``mirbat_scl.slow.spef``, ``.typical.spef``, ``.fast.spef``
      - extracted parasitics, one for each corner
-   * - ``mirbat_scl.sdc``
-     - the constraints of mode ``func``
+   * - ``mirbat_scl.func.sdc``, ``.scan_shift.sdc``
+     - the constraints of each mode
+   * - ``mirbat_scl.pins.csv``
+     - the pin order, as in the tables above
 
 .. list-table::
    :header-rows: 1
@@ -167,27 +278,53 @@ The kit characterizes the SRAMs at all three corners, so no view rests on a
 typical-only SRAM model. Note that its fast SRAM library is at -55 C and the
 cells' at -40 C.
 
-The signal pins lie on the block's Metal2 tracks, which start at its origin
-with a pitch of 0.48 um. The block must therefore be placed with the x of its
-origin on a Metal2 track of the top.
+Revision A's views were last built by these rules from the ninth sign-off
+run's final database, in about two minutes on two threads.
 
-The timing models describe mode ``func``, with ``test_mode`` and ``scan_en``
-at 0. Each holds the clock-to-output delay of the outputs, the setup and hold
-of the inputs against ``clk`` or ``vid_clk``, and the earliest and latest
-insertion delay of both clocks. Tied outputs (``axi_araddr[8:0]``, for
-example), unused inputs, ``test_mode`` and ``scan_en`` have no arcs, and
-``VDD`` and ``VSS`` appear as plain input pins. The pin capacitances include
-the block's wire to the first cell. The SDC's driving cell is left out while
-the models are written, since the top times its own drivers into those
-capacitances, and the arcs carry no clock uncertainty or derate either. Each
-arc holds one delay, the latest at its corner, so hold at the top from the
-fast model is slightly optimistic. Where a hold margin at these ports is
-small, it should be checked with the netlist and the fast SPEF.
+Revision B
+----------
 
-``mirbat_scl.sdc`` is ``constraints/mirbat_scl.sdc`` in mode ``func``, read on
-the final database with its slow and fast SPEF and written out again by
-OpenROAD. The budgets above count from the register nearest each clock's
-mean arrival, which the written file names (``-reference_pin``), so it no
-longer needs the sign-off helper that the committed SDC sources. Mode
-``scan_shift`` has no timing model and is read from the committed SDC with
-``SIGNOFF_MODE=scan_shift``.
+Revision B is built by the ECO from revision A's routed database, and its
+logic is equivalent to A's RTL. The clock tree, the macros, the power grid
+and every pin other than the tile stream's are frozen. The ECO may add or
+resize up to 2% of the instances and move up to 3%. The tile bus runs
+along the south edge to its new pins through the band that revision A
+keeps free of cells, Metal3, Metal5 and clock wire (:doc:`floorplan`,
+"Revision B's band").
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - revision B
+   * - tile pins
+     - east end of the south edge
+     - west end of the south edge
+   * - ``axi_r*`` input budget
+     - 4.5 ns
+     - 5.2 ns
+   * - ``tile_t*`` output budget
+     - 4.0 ns
+     - 5.0 ns
+   * - every other budget, pin, mode and corner
+     - as above
+     - unchanged
+   * - views
+     - ``make views``, ``build/views/a/``
+     - ``make views-b``, ``build/views/b/``
+   * - pin table
+     - ``doc/pins_a.inc``
+     - ``doc/pins_b.inc``
+   * - instances added or resized, and moved
+     -
+     - from revision B's run
+   * - worst setup and hold slack, ``clk`` insertion delay
+     - ``runs/ninth_signoff.rst``
+     - from revision B's run
+
+The top places and feeds revision B as it does revision A. Only the tile
+stream's wires at the top change side, and the R channel and tile stream
+are timed against B's longer external delays. The R inputs already keep 1.495 ns of slack at A's
+4.5 ns budget (ninth sign-off run), more than the 0.7 ns that B's budget
+takes away.
