@@ -32,10 +32,23 @@ set channels [list \
   VW [lindex $west 2] [lindex $middle 0] \
   VE [lindex $middle 2] [lindex $east 0]]
 
+# Gcell rows of the grid that the router wrote to the database. The
+# guides' own widths don't give it: the last column at the die's east
+# edge is a narrow one.
+set grid [$block getGCellGrid]
+if {$grid eq "NULL"} {
+  error "no gcell grid in $::env(CHANNEL_DB)"
+}
+set grid_y [$grid getGridY]
+if {[llength $grid_y] < 3} {
+  error "gcell grid of $::env(CHANNEL_DB) has [llength $grid_y] rows"
+}
+set origin [lindex $grid_y 0]
+set gcell [expr {[lindex $grid_y 1] - $origin}]
+
 # Guides: one box per layer and stretch of gcells, per net
 set file [open $::env(CHANNEL_GUIDES)]
 set net ""
-set gcell 0
 array set used {}
 while {[gets $file line] >= 0} {
   set fields [split [string trim $line]]
@@ -47,16 +60,13 @@ while {[gets $file line] >= 0} {
     continue
   }
   lassign $fields x1 y1 x2 y2 layer
-  if {!$gcell || $x2 - $x1 < $gcell} {
-    set gcell [expr {$x2 - $x1}]
-  }
   if {$layer ni {Metal2 Metal4}} {
     continue
   }
   lappend boxes($layer) [list $net $x1 $y1 $x2 $y2]
 }
 close $file
-if {!$gcell || ![info exists boxes(Metal2)]} {
+if {![info exists boxes(Metal2)]} {
   error "no guides read from $::env(CHANNEL_GUIDES)"
 }
 
@@ -74,8 +84,14 @@ foreach {channel x1 x2} $channels {
         continue
       }
       foreach {bottom top} $spans {
-        for {set y [expr {max($by1, $bottom)}]} {$y < min($by2, $top)} {incr y $gcell} {
-          set row [expr {$y / $gcell}]
+        set low [expr {max($by1, $bottom)}]
+        set high [expr {min($by2, $top)}]
+        if {$high <= $low} {
+          continue
+        }
+        set first [expr {($low - $origin) / $gcell}]
+        set last [expr {($high - 1 - $origin) / $gcell}]
+        for {set row $first} {$row <= $last} {incr row} {
           set nets($row,$net) 1
         }
       }
@@ -86,7 +102,7 @@ foreach {channel x1 x2} $channels {
     }
     set rows 0
     foreach {bottom top} $spans {
-      incr rows [expr {($top - $bottom + $gcell - 1) / $gcell}]
+      incr rows [expr {($top - 1 - $origin) / $gcell - ($bottom - $origin) / $gcell + 1}]
     }
     set peak 0
     set total 0
