@@ -208,20 +208,28 @@ synth-units: FORCE
 	@SYNTH_DIR=$(BUILD)/synth-units SYNTH_HIERARCHY=1 $(YOSYS) -q -l $(BUILD)/synth-units/synth.log -c flow/synth.tcl > /dev/null
 	@cat $(BUILD)/synth-units/units.txt
 
-# Sign-off: the whole flow to GDS, the signoff command over every check, and
-# our own checks. Each part runs whatever the one before it gave, and the
-# target fails at the end if signoff failed or any own check did.
-# SIGNOFF_ARGS=--record writes runs/signoff.csv.
+# Sign-off: revision A through the whole flow to GDS, revision B by the
+# ECO on A's final database, the signoff command over every check of both
+# levels, and the own checks of both. Each part runs whatever the one
+# before it gave, and the target fails at the end if signoff failed at
+# either level or any own check did. SIGNOFF_ARGS=--record writes
+# runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 OWN_CHECKS   := reset-xcheck scan-flush check-floorplan utilization channel-routing clock-tree band-wires r-inputs
 
-signoff: $(GDS)
+signoff: $(GDS) $(REVB_GDS)
 	@mkdir -p $(BUILD)/signoff
 	@signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_ARGS) \
 	  | tee $(BUILD)/signoff/$(DESIGN).log; echo $${PIPESTATUS[0]} > $(BUILD)/signoff/$(DESIGN).status
-	@$(MAKE) --no-print-directory own-checks; own=$$?; \
-	  test "$$(cat $(BUILD)/signoff/$(DESIGN).status)" = 0 && test $$own = 0
+	@signoff run signoff/$(DESIGN)_b.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN)_b -D build=$(BUILD) $(SIGNOFF_ARGS) \
+	  | tee $(BUILD)/signoff/$(DESIGN)_b.log; echo $${PIPESTATUS[0]} > $(BUILD)/signoff/$(DESIGN)_b.status
+	@$(MAKE) --no-print-directory own-checks; echo $$? > $(BUILD)/signoff/own.status
+	@$(MAKE) --no-print-directory revb-own-checks; echo $$? > $(BUILD)/signoff/own_b.status
+	@echo "== verdicts"; grep -h '^SIGNOFF' $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_b.log; \
+	  echo "own checks of revision A: $$(test $$(cat $(BUILD)/signoff/own.status) = 0 && echo passed || echo failed)"; \
+	  echo "own checks of revision B: $$(test $$(cat $(BUILD)/signoff/own_b.status) = 0 && echo passed || echo failed)"; \
+	  for status in $(DESIGN) $(DESIGN)_b own own_b; do test "$$(cat $(BUILD)/signoff/$$status.status)" = 0 || exit 1; done
 
 own-checks: $(GDS)
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -245,6 +253,7 @@ clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan_stitch \
 	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/eco $(BUILD)/antenna $(BUILD)/final $(BUILD)/synth-units $(BUILD)/views
 
+include eco/revb.mk
 include flow/views.mk
 
 include tests/tests.mk

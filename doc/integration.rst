@@ -301,7 +301,7 @@ keeps free of cells, Metal3, Metal5 and clock wire (:doc:`floorplan`,
    * - tile pins
      - east end of the south edge
      - west end of the south edge
-   * - ``axi_r*`` input budget
+   * - ``axi_r*`` and ``axi_arready`` input budget
      - 4.5 ns
      - 5.2 ns
    * - ``tile_t*`` output budget
