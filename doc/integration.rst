@@ -113,8 +113,7 @@ edge.
      - ``tile_tdata[63:0]``, ``tile_tvalid``, ``tile_tlast``, ``tile_tuser``,
        ``tile_tready``
      - 2406.72 to 2567.52, at the east end
-     - at the west end, west of ``vid_data``; positions from revision B's
-       database
+     - 55.20 to 216.00, at the west end
    * - north
      - ``scan_in``, ``test_mode``, ``scan_en``, ``rst_n``, ``clk``,
        ``vid_clk``, ``vid_rst_n``, ``stat_*``, ``scan_out``
@@ -139,7 +138,8 @@ sign-off run (``runs/ninth_signoff.rst``).
 
 .. include:: pins_a.inc
 
-Revision B's table:
+Revision B's table was written from revision B built by the ECO on that
+run's final database.
 
 .. include:: pins_b.inc
 
@@ -318,13 +318,30 @@ keeps free of cells, Metal3, Metal5 and clock wire (:doc:`floorplan`,
      - ``doc/pins_b.inc``
    * - instances added or resized, and moved
      -
-     - from revision B's run
-   * - worst setup and hold slack, ``clk`` insertion delay
-     - ``runs/ninth_signoff.rst``
-     - from revision B's run
+     - 258 of 42,107 (0.61%) by sign-off's count, 5 moved (0.01%)
+   * - worst setup and hold slack over both modes and all corners
+     - +0.114 ns, +0.020 ns
+     - +0.108 ns, +0.020 ns
+   * - ``clk`` insertion delay and skew, slow corner
+     - 2.989 ns, 0.698 ns
+     - unchanged
+   * - tile outputs at their budget, slow setup and fast hold
+     - met
+     - +2.04 ns (``tile_tdata[22]``), +0.51 ns (``tile_tlast``)
+   * - ``tile_tready`` to its skid register
+     - met
+     - +0.275 ns at the slow corner
+
+Revision A's figures are the ninth sign-off run's, and revision B's come
+from B built by the ECO on that run's final database and signed off with
+``signoff/mirbat_scl_b.toml`` (commit ``b802a5e``). The ECO moves the 68
+tile pins in their order to 55.20 to 216.00 um and drives the bus along
+the band through 256 repeaters in four stations (``sg13g2_buf_4`` on the
+outputs, ``sg13g2_buf_16`` on ``tile_tready``). The report of each tile
+output register's path to its new pin is ``build/revb/tile_paths.rpt``.
 
 The top places and feeds revision B as it does revision A. Only the tile
 stream's wires at the top change side, and the R channel and tile stream
-are timed against B's longer external delays. The R inputs already keep 1.495 ns of slack at A's
-4.5 ns budget (ninth sign-off run), more than the 0.7 ns that B's budget
-takes away.
+are timed against B's longer external delays. The R inputs keep 0.456 ns
+of slack at B's 5.2 ns budget (``axi_arready`` to
+``u_fetch.skid_addr[11]``).
