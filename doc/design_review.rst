@@ -114,7 +114,8 @@ the testbench runs in ``tb/README.rst``; unit tests live under
        beside the port flip-flops; the path is budgeted in both revisions.
      - Protocol assertions in every bench run under random and constant
        ready; unit tests ``tests/unit/fetch`` and ``tests/unit/tile``;
-       revision B's setup report from ``tile_tready``.
+       revision B's path from ``tile_tready`` to the skid register, +0.275
+       ns at the slow corner (``runs/revision_b_first.rst``).
    * - R10
      - Channel S was given about 17,000 cells in 0.28 mm2, 114% full, while C1
        and C2 sat near 55%.
@@ -151,9 +152,13 @@ the testbench runs in ``tb/README.rst``; unit tests live under
      - moderate
      - Metal3 and Metal5 routing blockages over the band, and no clock nets in
        it; revision B lifts the blockages.
-     - The floorplan check (band empty of cells and straps); Metal3 and Metal5
-       wire length in the band on the routed database (``make
-       band-wires``), none on any of the three sign-off runs.
+     - The floorplan check (band empty of cells and straps); the band check
+       on the routed database (``make band-wires``: no cell, no Metal3 or
+       Metal5 wire and no clock wire in the band), passed on the ninth
+       sign-off run. Revision B's incremental global route on that run's
+       database (``runs/revision_b_first.rst``): 71 nets routed again,
+       the detailed router's 10 markers all revision A's, and B's clock
+       check found both clocks' insertion and skew equal to A's.
    * - R14
      - A reset of one domain cleared the other domain's FIFO side
        asynchronously, so the running logic there sampled the empty flag and
