@@ -60,9 +60,8 @@ if {$row_a + $line_height > $margin_y + $core_height} {
 }
 
 # The coefficient stores share row E's west slot, CS_V above CS_H, with a
-# 58 um channel between them for CS_V's port. CS_V's pins lie just below a
-# gcell boundary of the global router's grid (flow/sram_routing.tcl).
-set store_channel 58.02
+# 60 um channel between them for CS_V's port.
+set store_channel 60.0
 set store_h $row_e
 set store_v [expr {$row_e + $store_height + $store_channel}]
 

@@ -19,27 +19,6 @@ set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.05
 
-# Clock trunks: every clock net that drives only buffers and gates takes
-# double width and spacing
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
-set trunks 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)} [[[$iterm getInst] getMaster] getName]]} {
-      set leaf 1
-    }
-  }
-  if {!$leaf} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunks
-  }
-}
-puts "clock trunk nets: $trunks"
-
 # The SRAM masters read as CORE while the router runs, with Metal4 covers
 # of our own and the gcell grid of flow/sram_routing.tcl.
 source flow/sram_routing.tcl
@@ -47,9 +26,9 @@ sram_route_begin
 set gcell $gcell_size
 set origin $gcell_origin_y
 
-# With the grid of flow/sram_routing.tcl an R0 macro's pin-edge gcell
-# row holds 0.3 to 1.9 um of the macro; on the earlier grid it lay mostly
-# over the macro (7.08 of 7.2 um for row C, 5.64 for row A). East-west nets on Metal5 in that row need
+# An R0 macro's pin edge lies in a gcell row that is mostly over the
+# macro (7.08 of 7.2 um for row C, 5.64 for row A), while an MX macro's
+# lies mostly over the channel. East-west nets on Metal5 in that row need
 # via stacks down to Metal4 there, and over the macro the first 38.8 um of
 # Metal4 is half supply bars (2.81 um bars, 2.81 um apart). In the fourth
 # sign-off run, 273 of the 377 detailed-routing violations lay within 8 um
@@ -109,46 +88,6 @@ puts "cells moved off the macros: [move_off_macros]"
 detailed_placement
 check_placement -verbose
 
-# Clock nets routed alone. Routed among all the others, a few clock nets
-# went far round the crowded channels (in the ninth sign-off run a gated
-# u_config clock's root net 1.79 mm further down VW, which cost 0.1 ns of
-# skew). Their routes with every signal net held back are kept here, and
-# after the full route they replace any clock route that is over 150 um
-# longer.
-proc guide_extent {net} {
-  set extent 0
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    incr extent [expr {[$box dx] + [$box dy]}]
-  }
-  return $extent
-}
-set held {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
-    $net setSpecial
-    lappend held $net
-  }
-}
-route_globally -allow_congestion
-set clock_routes [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![llength [$net getGuides]]} {
-    continue
-  }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  dict set clock_routes $net [list [guide_extent $net] $guides]
-}
-foreach net $held {
-  $net clearSpecial
-}
-puts "clock nets routed alone: [dict size $clock_routes]"
-
 # The hold buffers crowd the top of S under row E, and the second route
 # ends with single overflows at the pin edges there (53 in the run that
 # first got this far). They are let through to detailed routing, which has
@@ -166,28 +105,6 @@ puts "global route overflows: $overflows"
 if {$overflows > 100} {
   error "global routing left $overflows overflows"
 }
-
-set replaced 0
-dict for {net route} $clock_routes {
-  lassign $route alone guides
-  if {[guide_extent $net] - $alone <= [ord::microns_to_dbu 150.0]} {
-    continue
-  }
-  puts "clock route of [$net getName] kept from the clock-only route: [ord::dbu_to_microns [guide_extent $net]] um of guides against [ord::dbu_to_microns $alone]"
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  foreach entry $guides {
-    lassign $entry layer via_layer x1 y1 x2 y2 to_term jumper
-    set box [odb::Rect]
-    $box init $x1 $y1 $x2 $y2
-    set guide [odb::dbGuide_create $net $layer $via_layer $box false]
-    $guide setIsConnectedToTerm $to_term
-    $guide setIsJumper $jumper
-  }
-  incr replaced
-}
-puts "clock routes replaced: $replaced"
 
 # Antennas, from the global routes, by jumpers to a higher layer only.
 # Diodes need detailed placement, which fails while the SRAM masters read

@@ -10,12 +10,7 @@
 # (runs/ninth_signoff.rst). align_gcell_grid writes the grid that the
 # router used.
 set gcell_size [ord::microns_to_dbu 7.2]
-
-# The origin puts each R0 row's pins just below a gcell boundary and each
-# MX row's just above one, so that a pin-edge gcell row lies over the
-# channel with at most 1.9 um of the macro in it (row C; 0.3 to 0.8 um
-# elsewhere). CS_V's place in flow/floorplan.tcl follows from it.
-set gcell_origin_y [ord::microns_to_dbu 4.42]
+set gcell_origin_y [ord::microns_to_dbu 2.4]
 
 # The router's -grid_origin, in database units
 proc route_grid_origin {} {
