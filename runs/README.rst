@@ -350,3 +350,47 @@ check.
        ECO 6 (ninth run 49)
      -
      - ``eleventh_signoff.rst``
+   * - twelfth run: pin edges on gcell boundaries, SRAM input buffers at
+       placement, clock trunks at double width (trial flow of commit
+       ``d6e7b2c``, stopped in the ECO)
+     - ECO
+     - 0.00 (global routes); -2.61 (ECO before repair)
+     - 0.00; -12.02
+     - -0.06 (global routes); -1.59 (ECO before repair)
+     - 3
+     - 15 router markers; clock nets still 1 to 2.5 mm round
+     -
+     - ``twelfth_run.rst``
+   * - global-route trials beside the twelfth run: trunks' rule on the
+       ninth tree, clock nets routed alone, Metal2 kept back in VW and
+       VE, Metal4 covers from the pin-edge row's middle
+     - global route
+     - -0.07 (trunks' rule on the ninth tree)
+     -
+     - -0.26
+     - 0 to 9
+     - not routed
+     -
+     - ``twelfth_run.rst``
+   * - thirteenth run: the twelfth's flow with the clock nets' own routes
+       given back (``d6e7b2c``)
+     - antenna stage, stopped
+     - -2.63 (ECO before repair)
+     - -13.16
+     - -0.19 (ECO before repair)
+     - 3
+     - 24 router markers, 8 after the ECO; the antenna stage's routing
+       stopped on 175 clock pins outside their guides
+     -
+     - ``thirteenth_run.rst``
+   * - revision B, the ECO of commit ``b802a5e`` on the ninth sign-off
+       run's database
+     - sign-off
+     - +0.108 (sign-off)
+     -
+     - +0.020 (sign-off)
+     -
+     - 4 shorts, 10 router markers, no DRC, 2 LVS shorts, 2 antenna nets,
+       all revision A's
+     - 256 cells added, 2 resized
+     - ``revision_b_first.rst``
