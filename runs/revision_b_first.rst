@@ -71,6 +71,13 @@ patterns matching nothing and left out ``vid_data[0]``, which now follows
 --only frozen`` passed 8 of 8. ``record`` stopped because
 ``runs/signoff.csv`` had no row for B yet.
 
+A second full run on the same database, with ``--record`` and the
+pending rows for B in place, gave ``SIGNOFF OPEN mirbat_scl_b (not signed
+off): 26 passed; open: routing, antenna, lvs, clocks, electrical``, with
+frozen 8 of 8 (five placement changes and 68 pin changes allowed by its
+exceptions), and wrote B's figures to ``runs/signoff.csv`` (cell area
+837,220 um2, wire 3,681,670 um, power 58.16 mW).
+
 The own checks passed: pins (180 other pins unchanged, the tile pins in
 order on the south edge), R inputs (+0.456 ns at 5.2 ns), instances
 (262 added with the diodes and 2 resized, 0.63%; 5 moved) and clock (both
