@@ -394,3 +394,15 @@ check.
        all revision A's
      - 256 cells added, 2 resized
      - ``revision_b_first.rst``
+   * - fourteenth sign-off run: the thirteenth's flow with SRAM inputs
+       buffered across the macros too, the trunks' rule taken off and no
+       diodes in the antenna stage (``d6e7b2c`` with that stage changed)
+     - sign-off
+     - -0.767 (sign-off; clock nets open)
+     - -12.40 (final stage)
+     - -0.175 (sign-off)
+     - 1
+     - 257 open clock nets, 20 router markers; 151 antenna nets; SRAM
+       slew misses 3 (ninth run 48)
+     -
+     - ``fourteenth_signoff.rst``
