@@ -241,28 +241,30 @@ pitch of 2.4 um. Buses run with bit 0 at the west end.
 
    * - edge
      - group, in order from west to east
-     - x on the die (um, P1)
+     - x of the first and last pin's centre on the die (um)
    * - south
      - free, for revision B's tile pins
-     - 0 to 644
+     - 0 to 639
    * - south
      - ``vid_data[19:0]``
-     - 644 to 689
+     - 639.36 to 684.96
    * - south
      - ``axi_arid`` to ``axi_arready``, then ``axi_rid`` to ``axi_rready``,
        centred on VW
-     - 701 to 1013
+     - 696.96 to 1008.96
    * - south
      - ``tile_tdata[63:0]``, ``tile_tvalid``, ``tile_tlast``, ``tile_tuser``,
        ``tile_tready``, ending 55 um from the east corner
-     - 2424 to 2585
+     - 2406.72 to 2567.52
    * - north
      - ``scan_in``, ``test_mode``, ``scan_en``, ``rst_n``, ``clk``,
        ``vid_clk``, ``vid_rst_n``, ``stat_*``, ``scan_out``, centred
-     - 1288 to 1350
+     - 1278.72 to 1341.12
 
-The AXI4 group sits under VW because the R data climbs VW to C1. Revision B
-needs 68 tile pins, 163 um at this pitch, and the west end has 644 um free.
+The positions are those of the committed pin table (``doc/pins_a.inc``,
+written from the ninth sign-off run's database). The AXI4 group sits under VW because the R data climbs VW to C1. Revision B
+needs 68 tile pins, 163 um at this pitch, and the west end has 639 um free.
+Revision B puts them at 55.20 to 216.00 um (``doc/pins_b.inc``).
 
 
 Revision B's band
