@@ -35,6 +35,9 @@ SDC    := constraints/mirbat_scl.sdc
 
 all: place
 
+# Revision B's stages and checks, whose names the rules below use
+include eco/revb.mk
+
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
 scan: $(SCAN)
@@ -48,7 +51,7 @@ eco: $(ECO)
 antenna: $(ANTENNA)
 final: $(FINAL) $(GDS)
 gds: $(GDS)
-layout-picture: runs/layout.png runs/placement.png
+layout-picture: runs/layout.png runs/placement.png runs/layout_b.png
 
 # Each stage keeps a hash of everything it reads in inputs.sha, rewritten
 # only when the hash changes. A stage therefore reruns when the content of
@@ -179,6 +182,11 @@ runs/layout.png: $(FINAL) flow/layout_picture.py
 	@PICTURE_DB=$(FINAL) PICTURE_PNG=$@ $(OPENROAD) -python flow/layout_picture.py > $(BUILD)/final/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/final/picture.log; exit 1; }
 
+runs/layout_b.png: $(REVB_DB) flow/layout_picture.py
+	@echo "layout picture of revision B: openroad -python flow/layout_picture.py"
+	@PICTURE_DB=$(REVB_DB) PICTURE_PNG=$@ $(OPENROAD) -python flow/layout_picture.py > $(BUILD)/revb/final/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/revb/final/picture.log; exit 1; }
+
 runs/placement.png: $(CTS) flow/layout_picture.py
 	@echo "placement picture: openroad -python flow/layout_picture.py"
 	@PICTURE_DB=$(CTS) PICTURE_PNG=$@ $(OPENROAD) -python flow/layout_picture.py > $(BUILD)/cts/picture.log 2>&1 \
@@ -253,7 +261,6 @@ clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan_stitch \
 	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/eco $(BUILD)/antenna $(BUILD)/final $(BUILD)/synth-units $(BUILD)/views
 
-include eco/revb.mk
 include flow/views.mk
 
 include tests/tests.mk

@@ -21,7 +21,10 @@ port, channel, fill and write-data registers to the line buffers'
 ``A_DIN`` pins, and the tile bus in blue, from the ``A_DOUT`` pins of TB_0
 and TB_1 to the ``tile_tdata`` ports. Both are drawn as their routed
 wires, or in the placement as straight lines from each driver to its
-loads. The power grid is not drawn. ``signoff.csv`` holds that run's main figures,
+loads. The power grid is not drawn. ``layout_b.png`` is revision B built
+by its ECO on the ninth run's database
+(``build/revb/final/mirbat_scl.odb``, ``runs/revision_b_first.rst``),
+drawn the same way. ``signoff.csv`` holds that run's main figures,
 written by ``make signoff SIGNOFF_ARGS=--record``, for sign-off's record
 check.
 
