@@ -62,6 +62,17 @@ Results
      - 151 (no diode round)
      - 2
 
+Sign-off's verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mirbat_scl (not signed off): 21 passed; failed: drc,
+   parasitics, slack; open: routing, antenna, lvs, clocks, electrical
+
+DRC failed on the same clock wires: 450 minimum-area items on Metal2 to
+Metal5 (M2.d 122, M3.d 299, M4.d 22, M5.d 1) and 6 spacing items (M2.b 5,
+M3.b 1), and parasitics on the 257 open nets.
+
 Reading
 -------
 
