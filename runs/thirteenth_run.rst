@@ -1,5 +1,5 @@
 Thirteenth run: clock nets on their own routes; stopped in the antenna stage
-===========================================================================
+============================================================================
 
 The thirteenth run took the twelfth run's flow (``runs/twelfth_run.rst``:
 pin edges on gcell boundaries, SRAM input buffers at placement, double

@@ -1,5 +1,5 @@
 Twelfth run and global-route trials: aligned pin edges, SRAM input buffers, clock trunks
-=====================================================================================
+========================================================================================
 
 The twelfth run took the ninth sign-off run's flow (commit ``0570169``)
 with four changes, from the floorplan on, in a checkout of its own, and

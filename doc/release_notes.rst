@@ -1,0 +1,82 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 delivers both revisions of Mirbat-SCL as they stand: revision
+A from the ninth sign-off run, made with the flow of commit ``0570169``
+(``runs/ninth_signoff.rst``), and revision B built from that run's final
+database by the I/O ECO of commit ``b802a5e``
+(``runs/revision_b_first.rst``). The flow at the head of the branch
+rebuilds both (``make signoff``), and ``make views`` and ``make views-b``
+write the hand-off views described in ``doc/integration.rst``.
+
+**Neither revision is signed off.** The release run of the signoff
+command (``signoff run --release``, in which any open item fails), made
+on the ninth run's build and on revision B's first build with the
+configurations of this release, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release result
+   * - ``mirbat_scl`` (revision A)
+     - SIGNOFF FAIL: 26 checks passed; routing, antenna, lvs, clocks and
+       electrical failed; frozen, rebuilt and levels not applicable
+   * - ``mirbat_scl_b`` (revision B)
+     - SIGNOFF FAIL: 27 checks passed (frozen among them); routing,
+       antenna, lvs, clocks and electrical failed; rebuilt and levels not
+       applicable
+
+What passes
+~~~~~~~~~~~
+
+At both levels every check of function, equivalence, crossings,
+constraints, placement, the power grid, IR drop and DRC passes, and setup
+and hold are met at every corner in both modes (A +0.114 ns and +0.020
+ns, B +0.108 ns and +0.020 ns). Revision B changes 0.61% of the
+instances and moves 0.01%, keeps the clock tree, macros, grid and every
+other pin of A, and meets its 5.2 ns R input and 5.0 ns tile output
+budgets. The own checks pass for reset, scan flush, floorplan and scan
+chains, revision B's band and the R inputs in A, and for all four of B's
+(pins, R inputs, instances, clock).
+
+What does not
+~~~~~~~~~~~~~
+
+Each of these stands in ``signoff/pending`` with its figure and cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - revision B
+   * - routing shorts
+     - 5, Metal4 to the SRAM supply bars at R0 pin edges
+     - 4, the same
+   * - LVS
+     - 2 shorts, the routing shorts in the GDS, none joining VDD and VSS
+     - 2, the same
+   * - antenna
+     - 2 nets over the ratio on Metal4
+     - the same 2
+   * - electrical at the slow corner
+     - 54 slew, 27 capacitance violations, 48 of the slew misses at SRAM
+       inputs
+     - 54 and 26
+   * - clock slew at typical
+     - 208.7 ps at six u_config registers (150 ps)
+     - the same, tree frozen
+   * - own clock check
+     - clk skew 0.698 ns (0.6 ns)
+     - equal to A's
+   * - own channel check
+     - Metal2 in VW needs 73.7% of its tracks in some gcell rows (70%)
+     - not applicable
+
+The runs after the ninth, which address the routing shorts, the SRAM input
+slews and the clock routes, are recorded in ``runs/`` and were not
+adopted; ``README.rst`` says what they showed.
