@@ -409,3 +409,14 @@ check.
        slew misses 3 (ninth run 48)
      -
      - ``fourteenth_signoff.rst``
+   * - fifteenth run: the flow of ``d6e7b2c`` without the trunks' rule
+       (stopped at the final stage)
+     - final
+     - -2.76 (final stage)
+     - -20.61 (final stage)
+     - 0.00 (final stage)
+     - 0
+     - 41 router markers, 28 after the antenna stage; 4 antenna nets;
+       own clock check passed (2.912 ns, 0.507 ns)
+     -
+     - ``fifteenth_run.rst``
