@@ -420,3 +420,59 @@ check.
        own clock check passed (2.912 ns, 0.507 ns)
      -
      - ``fifteenth_run.rst``
+   * - sixteenth run: the fifteenth run's routing, with the ECO giving
+       detoured nets their old guides back
+     - final
+     - -2.74 (final stage)
+     - -19.71 (final stage)
+     - -0.03 (final stage)
+     - 0
+     - 22 router markers after the ECO, 24 after the antenna stage; 2
+       antenna nets
+     -
+     - ``sixteenth_run.rst``
+   * - seventeenth run: Metal5 closed over the R0 macros' first gcell row
+       (stopped after detailed routing)
+     - detailed route
+     - -0.01 (global route)
+     - -0.01 (global route)
+     - -0.22 (global route)
+     - 0
+     - 75 router markers, all Metal4 shorts to supply bars (fifteenth
+       run 41)
+     -
+     - ``seventeenth_run.rst``
+   * - eighteenth run: the ninth run's routing with the ECO's new rules
+       (old guides back, registers not resized, far-moved cells put back)
+     - final
+     - -0.51 (final stage)
+     - -1.40 (final stage)
+     - -0.01 (final stage)
+     - 0
+     - 11 router markers after the ECO, 10 after the antenna stage; 2
+       antenna nets, none after a second round of diodes on those nets
+       alone (20 markers)
+     -
+     - ``eighteenth_run.rst``
+   * - nineteenth run: guides copied or moved out of the R0 macros
+       (stopped at detailed routing's start, then in global routing)
+     - global route
+     - -0.52 (global route)
+     - -1.26 (global route)
+     - -0.37 (global route)
+     - 0
+     - DRT-0218 on moved guides; pins outside their nets' guides counted:
+       20.6% of standard-cell pins in the ninth run, 41% in the fifteenth
+     -
+     - ``nineteenth_run.rst``
+   * - twentieth run: the ninth run's flow with the gcell grid from 0 and
+       the ECO's restore and put-back rules (stopped in the ECO)
+     - ECO
+     - -6.46 (extracted after detailed routing)
+     - -137.35 (extracted after detailed routing)
+     - -0.66 (extracted after detailed routing)
+     - 1
+     - 30 router markers (20 Metal4 shorts to supply bars, 10 Metal5
+       shorts); 165 nets far round against the ninth run's 98
+     -
+     - ``twentieth_run.rst``
