@@ -31,10 +31,8 @@ source flow/sram_routing.tcl
 sram_route_begin
 
 set before [dict create]
-set before_location [dict create]
 foreach inst [$block getInsts] {
   dict set before $inst [[$inst getMaster] getName]
-  dict set before_location $inst [$inst getLocation]
 }
 sram_masters_as CORE
 global_route -start_incremental -grid_origin [route_grid_origin]
@@ -68,37 +66,6 @@ foreach inst [$block getInsts] {
 }
 puts "cells moved off the macros: [move_off_macros]"
 detailed_placement
-
-# A resized cell that legalizing took over 10 um away goes back to its old
-# master and place, since its nets would be routed again from afar: in the
-# fifteenth run's ECO 15 resized cells went 15 to 250 um, and the net that
-# drives _36750_ (71 um) grew from 816 um to 4.2 mm (runs/sixteenth_run.rst).
-set reverted {}
-foreach inst $changed {
-  if {![dict exists $before $inst]} {
-    continue
-  }
-  lassign [dict get $before_location $inst] x y
-  lassign [$inst getLocation] new_x new_y
-  if {abs($new_x - $x) + abs($new_y - $y) <= [ord::microns_to_dbu 10.0]} {
-    continue
-  }
-  $inst swapMaster [[ord::get_db] findMaster [dict get $before $inst]]
-  $inst setLocation $x $y
-  lappend reverted $inst
-}
-if {[llength $reverted]} {
-  detailed_placement
-  set kept {}
-  foreach inst $changed {
-    if {$inst in $reverted && [$inst getLocation] eq [dict get $before_location $inst]} {
-      continue
-    }
-    lappend kept $inst
-  }
-  puts "resized cells put back: [llength $reverted], of them back in place: [expr {[llength $changed] - [llength $kept]}]"
-  set changed $kept
-}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
@@ -116,20 +83,6 @@ foreach inst $changed {
     }
   }
 }
-# Each such net's guides from the full route are kept. The incremental
-# route sends some of these nets far round (in the fifteenth run's ECO 19
-# nets grew by over 150 um), although the route that they had is free
-# again once their wires are gone. A net whose new guides are over 150 um
-# longer than its old ones gets the old ones back when every pin of it
-# lies in or next to an old guide (runs/sixteenth_run.rst).
-set old_guides [dict create]
-foreach net [dict keys $nets] {
-  set guides [guide_list $net]
-  if {[llength $guides]} {
-    dict set old_guides $net $guides
-  }
-}
-
 foreach net [dict keys $nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -139,26 +92,6 @@ puts "ECO: [llength $changed] cells added or resized, [dict size $nets] nets rou
 
 sram_masters_as CORE
 global_route -end_incremental -allow_congestion -grid_origin [route_grid_origin]
-
-set restored 0
-set detoured 0
-dict for {net guides} $old_guides {
-  set old_extent [guide_extent $guides]
-  set new_extent [guide_extent [guide_list $net]]
-  if {$new_extent - $old_extent <= [ord::microns_to_dbu 150.0]} {
-    continue
-  }
-  incr detoured
-  set guides [guides_to_pins $net $guides]
-  if {![llength $guides]} {
-    puts "ECO route of [$net getName]: [ord::dbu_to_microns $new_extent] um of guides against [ord::dbu_to_microns $old_extent] um, pins far from the old guides"
-    continue
-  }
-  puts "ECO route of [$net getName] kept from the full route: [ord::dbu_to_microns $new_extent] um of guides against [ord::dbu_to_microns $old_extent] um"
-  set_guides $net $guides
-  incr restored
-}
-puts "ECO routes over 150 um longer: $detoured, kept from the full route: $restored"
 sram_route_end
 align_gcell_grid
 clear_congested_guides

@@ -1,23 +1,16 @@
-# The SRAM macros as the global router sees them, the router's gcell grid,
-# and guide edits, shared by the global-routing, ECO and antenna stages.
+# The SRAM macros as the global router sees them, and the router's gcell
+# grid, shared by the global-routing and ECO stages.
 #
 # The router's gcell is 7.2 um square (15 Metal4 tracks of 0.48 um), and
 # its grid starts at gcell_origin_y. The router writes the grid to the
-# database without an origin, and the detailed router takes its gcells
-# from the database: up to the eighth sign-off run, with the origin at
-# 2.4 um, each guide therefore spread over two gcell rows of the detailed
-# router's grid (runs/ninth_signoff.rst). align_gcell_grid writes the grid
-# that the router used.
+# database without that origin, and the detailed router takes its gcells
+# from the database: up to the eighth sign-off run each guide therefore
+# spread over two gcell rows of the detailed router's grid, and the guides
+# of the R0 macros' pin-edge rows reached 10 to 12 um into the macros
+# (runs/ninth_signoff.rst). align_gcell_grid writes the grid that the
+# router used.
 set gcell_size [ord::microns_to_dbu 7.2]
-# The grid starts at 0. The router puts each pin in the gcell row that
-# holds it on a grid from 0, whatever -grid_origin it is given, and writes
-# its guides on the grid from the origin. With the origin at 2.4 um, as up
-# to the eighteenth run, 26,682 of the 43,056 standard-cell pins that lay
-# less than 2.4 um above a multiple of 7.2 um were outside every guide of
-# their net, against 877 of 90,762 others, and the R0 macros' pins got
-# their guides in a row mostly over the macro; with the origin at 0, 1,651
-# of 134,222 (runs/nineteenth_run.rst, runs/twentieth_run.rst).
-set gcell_origin_y 0
+set gcell_origin_y [ord::microns_to_dbu 2.4]
 
 # The router's -grid_origin, in database units
 proc route_grid_origin {} {
@@ -141,173 +134,4 @@ proc sram_route_end {} {
     odb::dbObstruction_destroy $obstruction
   }
   set sram_obstructions {}
-}
-
-# Guides of one net as a list of {layer via_layer x1 y1 x2 y2 to_term
-# jumper}, shared by the ECO and antenna stages.
-proc guide_list {net} {
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  return $guides
-}
-
-# The summed width and height of a list of guides
-proc guide_extent {guides} {
-  set extent 0
-  foreach entry $guides {
-    lassign $entry layer via_layer x1 y1 x2 y2
-    incr extent [expr {$x2 - $x1 + $y2 - $y1}]
-  }
-  return $extent
-}
-
-# A list of guides extended to every pin of the net, or an empty list
-# when a pin lies more than one gcell from them. A resized cell's pins
-# shift by a few um and often into the next gcell; such a pin gets guides
-# on Metal1 to Metal3 over the three by three gcells round it.
-proc guides_to_pins {net guides} {
-  set gcell [ord::microns_to_dbu 7.2]
-  set points {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  set tech [ord::get_db_tech]
-  set patches {}
-  foreach point $points {
-    lassign $point x y
-    set inside 0
-    set near 0
-    foreach entry $guides {
-      lassign $entry layer via_layer x1 y1 x2 y2
-      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-        set inside 1
-        break
-      }
-      if {$x >= $x1 - $gcell && $x <= $x2 + $gcell && $y >= $y1 - $gcell && $y <= $y2 + $gcell} {
-        set near 1
-      }
-    }
-    if {$inside} {
-      continue
-    }
-    if {!$near} {
-      return {}
-    }
-    set gx [expr {$x / $gcell * $gcell}]
-    set gy [expr {$::gcell_origin_y + ($y - $::gcell_origin_y) / $gcell * $gcell}]
-    foreach {name via to_term} {Metal1 Metal2 1 Metal2 Metal3 0 Metal3 Metal3 0} {
-      lappend patches [list [$tech findLayer $name] [$tech findLayer $via] [expr {$gx - $gcell}] [expr {$gy - $gcell}] \
-        [expr {$gx + 2 * $gcell}] [expr {$gy + 2 * $gcell}] $to_term 0]
-    }
-  }
-  return [concat $guides $patches]
-}
-
-# A list of guides written as the net's guides, in place of its own
-proc set_guides {net guides} {
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  foreach entry $guides {
-    lassign $entry layer via_layer x1 y1 x2 y2 to_term jumper
-    set box [odb::Rect]
-    $box init $x1 $y1 $x2 $y2
-    set guide [odb::dbGuide_create $net $layer $via_layer $box false]
-    $guide setIsConnectedToTerm $to_term
-    $guide setIsJumper $jumper
-  }
-}
-
-# Via stacks out of the R0 macros. Over a macro, Metal4 is supply bars and
-# obstructions, so a net that climbs from the channel on Metal4 to Metal5
-# must take its via below the macro's edge. The global router counts
-# Metal4 capacity on the edge between the pin-edge gcell row and the first
-# row inside the macro, and puts such nets' Metal5 in that first row with
-# their Metal4 reaching into it; the detailed router then jogs from the
-# channel's Metal5 up to the guide's row through Metal4 over the macro and
-# shorts it to a bar (u_fetch.back_buf[1] at x = 603.8 um, y = 660.1 to
-# 664.1 um in runs/twentieth_run.rst). For each such net the Metal4 guides
-# over the macro end at the pin-edge row's top, and every guide of the net
-# in the first row over the macro gets a copy over both rows, so that the
-# via and the Metal5 run can lie in the pin-edge row; its Metal4 guides
-# wholly inside that row over the macro go. Returns the number of nets
-# changed.
-proc pin_edge_via_guides {} {
-  global gcell_size
-  set block [ord::get_db_block]
-  set metal4 [[ord::get_db_tech] findLayer Metal4]
-  set metal5 [[ord::get_db_tech] findLayer Metal5]
-  set rows {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {!([$master isBlock] || $master in $::sram_masters) || [$inst getOrient] ne "R0"} {
-      continue
-    }
-    set box [$inst getBBox]
-    lassign [pin_edge_row $inst] row_low row_high
-    lappend rows [list [$box xMin] [$box xMax] $row_low $row_high [expr {$row_high + $gcell_size}]]
-  }
-  set changed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set guides [guide_list $net]
-    set edit 0
-    set result {}
-    foreach row $rows {
-      lassign $row mx1 mx2 low edge top
-      # Metal4 guides that climb from the pin-edge row into the first row
-      # over the macro, where a Metal5 guide of the net lies
-      set climbing {}
-      foreach entry $guides {
-        lassign $entry layer via_layer x1 y1 x2 y2
-        if {$layer ne $metal4 || $x1 < $mx1 || $x2 > $mx2 || $y1 >= $edge || $y2 <= $edge} {
-          continue
-        }
-        foreach other $guides {
-          lassign $other layer5 via5 ox1 oy1 ox2 oy2
-          if {$layer5 eq $metal5 && $oy1 >= $edge && $oy2 <= $top && $ox1 < $x2 && $ox2 > $x1} {
-            lappend climbing $entry
-            break
-          }
-        }
-      }
-      if {![llength $climbing]} {
-        continue
-      }
-      set edit 1
-      set next {}
-      foreach entry $guides {
-        lassign $entry layer via_layer x1 y1 x2 y2 to_term jumper
-        if {$entry in $climbing} {
-          lappend next [list $layer $via_layer $x1 $y1 $x2 $edge $to_term $jumper]
-          continue
-        }
-        set in_row [expr {$y1 >= $edge && $y2 <= $top && $x1 < $mx2 && $x2 > $mx1}]
-        if {$in_row && $layer eq $metal4 && $x1 >= $mx1 && $x2 <= $mx2} {
-          continue
-        }
-        lappend next $entry
-        if {$in_row} {
-          lappend next [list $layer $via_layer $x1 $low $x2 $y2 $to_term $jumper]
-        }
-      }
-      set guides $next
-    }
-    if {$edit} {
-      set_guides $net $guides
-      incr changed
-    }
-  }
-  return $changed
 }
