@@ -476,3 +476,15 @@ check.
        shorts); 165 nets far round against the ninth run's 98
      -
      - ``twentieth_run.rst``
+   * - twenty-first run: a guide edit that keeps via stacks out of the R0
+       macros, on the twentieth and the ninth runs' global routes
+       (detailed routing only)
+     - detailed route
+     - -2.05 (extracted after detailed routing, ninth run's route)
+     - -25.80 (same)
+     - -0.21 (same)
+     - 0
+     - 3 router markers on the twentieth run's route (from 30), none at
+       supply bars; 9 on the ninth run's (from 11), all at row A
+     -
+     - ``twenty_first_run.rst``
