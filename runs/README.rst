@@ -485,6 +485,6 @@ check.
      - -0.21 (same)
      - 0
      - 3 router markers on the twentieth run's route (from 30), none at
-       supply bars; 9 on the ninth run's (from 11), all at row A
+       supply bars; 9 and 10 on the ninth run's (from 11), all at row A
      -
      - ``twenty_first_run.rst``

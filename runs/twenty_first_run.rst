@@ -84,3 +84,34 @@ of channel, over the threshold, and its shorts are of a second kind:
 Metal4 or Metal5 guide at all, only a Metal3 guide 396 um long in row A's
 pin-edge row, whose 1.56 um beside the macro hold few Metal3 tracks; the
 router climbed over the macro from there.
+
+The third trial used the procedure in its last form
+(``scripts/analysis/pin_edge_via_guides.tcl`` with its defaults, on the
+ninth run's global route): a pin-edge row with under 2.4 um of channel
+counts as over the macro (rows C, A and E at this grid), two rows over
+the macro count, and a thin pin-edge row's guides along the macro also
+get a copy over the row below. It changed 684 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed routing, 16 rounds, on the ninth run's global route
+     - last form
+     - second trial
+     - ninth sign-off run
+   * - markers after rounds 0, 4, 8, 16
+     - 33,606; 197; 81; 10
+     - 36,914; 173; 71; 9
+     - 36,726; 232; 53; 11
+   * - where
+     - 10 Metal4 shorts to VDD or VSS at row A on 4 nets (``net11062``,
+       ``net11054``, ``net11077``, ``net14678``)
+     - 9 at row A on 4 nets
+     - 10 at rows C and A, 1 Metal5
+
+Row C stays clean, and row A's shorts stay: the copies over the row below
+did not keep the router off the macro there. Its Metal4 pieces still run
+from the pin edge (1,292.76 um) to 1,298.4 to 1,299.2 um, where the
+router took Metal5 over LB_T0 and LB_T1. Why the router leaves the
+channel for Metal5 on these nets, whose guides have no Metal5, was not
+found in this session. Timing was not read for this trial.
