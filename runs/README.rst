@@ -488,3 +488,13 @@ check.
        supply bars; 9 and 10 on the ninth run's (from 11), all at row A
      -
      - ``twenty_first_run.rst``
+   * - ``make signoff`` from a clean checkout at ``dd7ce0b``
+     - sign-off
+     - +0.114 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - 0
+     - the ninth run's layout again (same DEF and netlist); SIGNOFF OPEN,
+       25 passed
+     - 833,350
+     - ``clean_checkout_signoff.rst``
