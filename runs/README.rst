@@ -491,10 +491,10 @@ check.
    * - ``make signoff`` from a clean checkout at ``dd7ce0b``
      - sign-off
      - +0.114 (sign-off)
-     - 0
+     - met
      - +0.020 (sign-off)
      - 0
      - the ninth run's layout again (same DEF and netlist); SIGNOFF OPEN,
        25 passed
-     - 833,350
+     - 8.3335e5 (sign-off's figure)
      - ``clean_checkout_signoff.rst``
