@@ -25,3 +25,21 @@ date. Sign-off of A gave the ninth run's figures:
 Synthesis to the GDS of A took 1 hour 17 minutes (03:59 to 05:16 UTC),
 B's stages to its GDS 17 minutes, and sign-off of A 45 minutes, which
 its DRC check (2,680 s, run beside the others) sets.
+
+Revision B, built by its ECO on that A, and the own checks:
+
+.. code-block:: text
+
+   SIGNOFF OPEN mirbat_scl_b (not signed off): 26 passed; open: routing,
+   antenna, lvs, clocks, electrical; not applicable: lock, rebuilt, levels
+   own checks failed: channel-routing clock-tree
+   revision B's own checks failed: none
+   own checks of revision A: failed
+   own checks of revision B: passed
+
+The figures and verdicts are those of the ninth sign-off run and of
+``runs/revision_b_first.rst``: A misses our channel check (VW Metal2) and
+clock check (clk skew 0.698 ns), and ``make signoff`` ends with an error,
+as it must while either level is not signed off. The whole target took
+3 hours 13 minutes (03:59 to 07:12 UTC); B's sign-off, 54 minutes, ran
+alone after A's.
