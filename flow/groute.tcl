@@ -126,6 +126,8 @@ report_checks -path_delay max -group_path_count 10 -format end >> $build/groute/
 report_checks -path_delay min -group_path_count 10 -format end >> $build/groute/timing.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3 > $build/groute/paths.rpt
 report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} -digits 3 >> $build/groute/paths.rpt
+# Via stacks out of the R0 macros (flow/sram_routing.tcl)
+puts "pin-edge via guides: [pin_edge_via_guides] nets changed"
 write_guides $build/groute/$design.guide
 
 sram_route_end
