@@ -54,38 +54,21 @@ proc set_flow_dont_use {} {
   }
 }
 
-# Wire parasitics for estimates before extraction, per layer and per um,
-# fitted to the extraction of the ninth sign-off run's final layout at the
-# slow corner (scripts/analysis/rc_fit.py, least squares over 40,141
-# routed signal nets: capacitance R2 0.967, resistance R2 1.000). The
-# fast corner takes them by 0.88 / 1.12, as flow/extract.tcl does. Up to
-# the ninth run the estimates read 0.72 of the extracted capacitance and
-# 0.61 of the resistance on the same routes: Metal5 at 0.086 against
-# 0.220 fF/um, vias at 2 against 22.4 ohm, Metal2 and Metal3 at 2.5 and
-# 1.5 against 0.49 ohm/um. Repairs before extraction therefore left long
-# nets unbuffered (u_fetch.line_base[21]_reg/D at 4.55 ns of slew at
-# sign-off, fine at global routing), and setup fell by 1.7 ns from the
-# global route to the extracted detailed route. Metal1 carries no routes.
+# Wire parasitics for estimates before extraction, per layer and per um
 proc set_parasitics {} {
-  foreach {corner factor} {slow 1.0 fast 0.786} {
-    foreach {layer resistance capacitance} {
-      Metal1 0.487 0.176
-      Metal2 0.487 0.176
-      Metal3 0.493 0.227
-      Metal4 0.490 0.184
-      Metal5 0.493 0.220
-    } {
-      set_layer_rc -corner $corner -layer $layer -resistance [expr {$factor * $resistance * 1e-3}] \
-        -capacitance [expr {$factor * $capacitance * 1e-3}]
-    }
-    foreach via {Via1 Via2 Via3 Via4} {
-      set_layer_rc -corner $corner -via $via -resistance [expr {$factor * 22.4e-3}]
-    }
-    # Per um of routed wire, vias included: 2.61 ohm and 0.209 fF on
-    # signal nets, 2.68 ohm and 0.207 fF on clock nets
-    set_wire_rc -corner $corner -signal -resistance [expr {$factor * 2.61e-3}] -capacitance [expr {$factor * 0.209e-3}]
-    set_wire_rc -corner $corner -clock -resistance [expr {$factor * 2.68e-3}] -capacitance [expr {$factor * 0.207e-3}]
-  }
+  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+  set_layer_rc -via Via1 -resistance 2.0E-3
+  set_layer_rc -via Via2 -resistance 2.0E-3
+  set_layer_rc -via Via3 -resistance 2.0E-3
+  set_layer_rc -via Via4 -resistance 2.0E-3
+  set_layer_rc -via TopVia1 -resistance 0.4E-3
+  set_layer_rc -via TopVia2 -resistance 0.22E-3
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+  set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
 }
 
 # The constraints of one mode. A pattern that matches nothing, or any

@@ -322,27 +322,16 @@ proc balance_leaves {clock spread rounds} {
           && [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] < [ord::microns_to_dbu 100.0]} {
         set x [expr {[tcl::mathfunc::round [expr {double([::tcl::mathop::+ {*}$xs]) / [llength $xs]}]]}]
         set y [expr {[tcl::mathfunc::round [expr {double([::tcl::mathop::+ {*}$ys]) / [llength $ys]}]]}]
-        set cell sg13g2_buf_4
       } elseif {[$net getFirstOutput] ne "NULL"} {
-        set driver [[$net getFirstOutput] getInst]
-        set box [$driver getBBox]
+        set box [[[$net getFirstOutput] getInst] getBBox]
         set x [$box xMax]
         set y [$box yMin]
-        # Beside the driver the buffer takes over the leaf's whole wire, so
-        # it is as strong as the driver. A sg13g2_buf_4 there drove the six
-        # u_config registers of a gated clock spread over 430 by 337 um,
-        # and their clock slew reached 208.7 ps at typical (ninth sign-off
-        # run).
-        set cell sg13g2_buf_4
-        if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-          set cell [[$driver getMaster] getName]
-        }
       } else {
         continue
       }
       set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       set name ${clock}_balance_${round}_$delayed
-      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
         -load_pins [get_pins [lmap sink $sinks {lindex $sink 1}]] \
         -location $location -buffer_name $name -net_name ${name}_net
       incr delayed

@@ -194,67 +194,6 @@ set density 0.65
 global_placement -timing_driven -density $density
 estimate_parasitics -placement
 
-# An SRAM input gets a buffer of its own at the pin when its net is longer
-# than 250 um, or when its driver lies across a macro from it. The SRAMs
-# allow 0.595 ns of slew at the slow corner, and the routes round the macro
-# columns and into the pocket run far beyond the placer's estimates: all
-# 46 SRAM inputs that missed in the ninth sign-off run lay on nets of over
-# 150 um, 44 of them over 250 um. The placer's own repair puts buffers for
-# CS_H's pins in the pocket above the store, 110 um away in a straight
-# line and over 1 mm by any route. Repair, the tree and hold repair all
-# see these buffers.
-set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
-proc across_macro {from to} {
-  lassign $from x1 y1
-  lassign $to x2 y2
-  set margin [ord::microns_to_dbu 1.0]
-  for {set step 1} {$step < 40} {incr step} {
-    set x [expr {$x1 + ($x2 - $x1) * $step / 40.0}]
-    set y [expr {$y1 + ($y2 - $y1) * $step / 40.0}]
-    foreach box $::macro_boxes {
-      if {$x > [$box xMin] + $margin && $x < [$box xMax] - $margin
-          && $y > [$box yMin] + $margin && $y < [$box yMax] - $margin} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-set sram_input_buffers 0
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
-    continue
-  }
-  set macro_box [$macro getBBox]
-  if {[$macro getOrient] eq "R0"} {
-    set buffer_y [expr {[ord::dbu_to_microns [$macro_box yMin]] - 5.0}]
-  } else {
-    set buffer_y [expr {[ord::dbu_to_microns [$macro_box yMax]] + 5.0}]
-  }
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
-      continue
-    }
-    set box [$net getTermBBox]
-    if {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] <= [ord::microns_to_dbu 250.0]
-        && ![across_macro [lrange [$driver getAvgXY] 1 2] [lrange [$iterm getAvgXY] 1 2]]} {
-      continue
-    }
-    set pin_box [$iterm getBBox]
-    set buffer_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-    set name sram_input_buffer_[incr sram_input_buffers]
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$macro getName]/[[$iterm getMTerm] getName]] \
-      -location [list $buffer_x $buffer_y] -buffer_name $name -net_name ${name}_net
-  }
-}
-puts "SRAM input buffers: $sram_input_buffers"
-estimate_parasitics -placement
-
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $mode_pins
 puts "cells moved off the macros: [move_off_macros]"

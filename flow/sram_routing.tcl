@@ -175,8 +175,8 @@ proc set_guides {net guides} {
 # shorts it to a bar (u_fetch.back_buf[1] in runs/twentieth_run.rst; the
 # shorts of row C in the ninth sign-off run). For each such net the Metal4
 # guides over the macro end at the via row's top, its Metal4 guides wholly
-# in the two rows over the macro go, and each of its other guides there
-# gets a copy that reaches down over the via row. On the ninth run's
+# over the macro move down into the via row, and each of its other guides
+# there gets a copy that reaches down over the via row. On the ninth run's
 # global route this took detailed routing from 11 markers to 9, row C's
 # supply-bar shorts to none, with setup after detailed routing unchanged
 # (runs/twenty_first_run.rst). A second call changes nothing. Returns the
@@ -269,7 +269,17 @@ proc pin_edge_via_guides {{thin_um 1.0} {over_rows 1} {thin_copies 0}} {
           continue
         }
         set over [expr {$y1 >= $edge && $y2 <= $top && $x1 < $mx2 && $x2 > $mx1}]
+        # A Metal4 guide wholly over the macro moves down into the via
+        # row, where the net's via stack between Metal3 and Metal5 then
+        # lies. Dropped outright, it left a net whose Metal4 guides were
+        # all via stacks over the macro with none, and the detailed router
+        # stopped on its unconnected guides (DRT-0218 on the tie nets of
+        # row C's BM pins, runs/twenty_fourth_run.rst).
         if {$over && $layer eq $metal4 && $x1 >= $mx1 && $x2 <= $mx2} {
+          set moved [list $layer $via_layer $x1 $low $x2 $edge $to_term $jumper]
+          if {$moved ni $guides && $moved ni $next} {
+            lappend next $moved
+          }
           continue
         }
         lappend next $entry
