@@ -9,7 +9,7 @@ set macros {
   RM_IHPSG13_1P_64x64_c2_bm_bist
 }
 
-set_thread_count 4
+set_thread_count 8
 
 proc read_physical_libraries {} {
   global kit macros

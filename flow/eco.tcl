@@ -91,7 +91,7 @@ foreach net [dict keys $nets] {
 puts "ECO: [llength $changed] cells added or resized, [dict size $nets] nets routed again"
 
 sram_masters_as CORE
-global_route -end_incremental -allow_congestion -infinite_cap -grid_origin [route_grid_origin]
+global_route -end_incremental -allow_congestion -grid_origin [route_grid_origin]
 puts "pin-edge via guides: [pin_edge_via_guides] nets changed"
 sram_route_end
 align_gcell_grid

@@ -184,13 +184,18 @@ proc set_guides {net guides} {
 #
 # A pin-edge row with less channel than thin_um beside the macro counts
 # as over it, and the row below takes the vias: at the flow's grid origin
-# of 2.4 um, row C's pin-edge row holds 0.12 um of channel, row A's
-# 1.56 um. over_rows is the number of gcell rows over the macro whose
-# guides count. thin_copies gives a thin row's guides along the macro a
-# copy over the row below. The flow's defaults (1 um, one row, no copies)
-# are the second trial of runs/twenty_first_run.rst; its third trial (2.4
-# um, two rows, copies) left the same shorts at row A and one marker more.
-proc pin_edge_via_guides {{thin_um 1.0} {over_rows 1} {thin_copies 0}} {
+# of 2.4 um, row C's pin-edge row holds 0.12 um of channel, row A's 1.56
+# um, row E's 1.74 um. over_rows is the number of gcell rows over the
+# macro whose guides count; for a thin row the pin-edge row is the first
+# of them. thin_copies gives a thin row's guides along the macro a copy
+# over the row below. With 1 um and one row (runs/twenty_second_run.rst)
+# two nets kept their via stacks over the macro: u_hscale.delay_word[0][164]
+# in row E's pin-edge row, and stg_rdata[23], whose Metal5 guide lay in the
+# second row over row C's edge (runs/twenty_fourth_run.rst). The third
+# trial of runs/twenty_first_run.rst had these values with copies, and
+# left only row A's Metal3 shorts, which the global-routing stage's
+# Metal3 closure now takes away.
+proc pin_edge_via_guides {{thin_um 2.4} {over_rows 2} {thin_copies 0}} {
   global gcell_size
   set block [ord::get_db_block]
   set metal4 [[ord::get_db_tech] findLayer Metal4]
