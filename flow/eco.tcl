@@ -92,7 +92,6 @@ puts "ECO: [llength $changed] cells added or resized, [dict size $nets] nets rou
 
 sram_masters_as CORE
 global_route -end_incremental -allow_congestion -grid_origin [route_grid_origin]
-puts "pin-edge via guides: [pin_edge_via_guides] nets changed"
 sram_route_end
 align_gcell_grid
 clear_congested_guides
