@@ -498,3 +498,38 @@ check.
        25 passed
      - 8.3335e5 (sign-off's figure)
      - ``clean_checkout_signoff.rst``
+   * - twenty-second run: the guide edit as a step of the global-routing,
+       ECO and antenna stages (trial commit ``cc91305``)
+     - sign-off
+     - -0.021 (sign-off)
+     - -0.021 (sign-off)
+     - +0.009 (sign-off)
+     - 0
+     - 8 router markers, all row A's; sign-off: 4 shorts, 2 LVS shorts, 4
+       antenna nets, 75 slew and 31 capacitance misses; SIGNOFF FAIL on
+       slack
+     - 8.3313e5 (sign-off's figure)
+     - ``twenty_second_run.rst``
+   * - twenty-third run: wire estimates fitted to the extraction, SRAM
+       input buffers at placement, antenna rounds of our own (stopped in
+       detailed routing)
+     - global route
+     - -3.02 (global route)
+     - -38.26 (global route)
+     - -0.31 (global route)
+     - 0
+     - 139 slew and 72 capacitance violators after the second global
+       route; latest clk sink 3.392 ns at the tree stage
+     -
+     - ``twenty_third_run.rst``
+   * - twenty-fourth run: Metal3 closed in the router's tiles of the thin
+       R0 pin-edge rows
+     - detailed route
+     - -2.16 (extracted after detailed routing)
+     - -21.99 (same)
+     - -0.41 (same)
+     - 0
+     - 8 router markers: row A clean, 6 Metal4 shorts on two nets at rows
+       E and C
+     -
+     - ``twenty_fourth_run.rst``

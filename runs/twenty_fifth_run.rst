@@ -1,0 +1,46 @@
+Twenty-fifth run: thin pin-edge rows up to 2.4 um in the guide edit
+===================================================================
+
+The twenty-fourth run left two shorted nets (``runs/twenty_fourth_run.rst``),
+each a case that the guide edit in its flow form (rows under 1 um of
+channel count as over the macro, one row over the macro counts) passed
+over:
+
+* ``stg_rdata[23]`` climbs on Metal4 from the channel below row C through
+  the pin-edge row (657.6 to 664.8 um) to its Metal5 guide in the next
+  row (664.8 to 672.0 um). Row C's pin-edge row counts as over the macro,
+  so that next row is the second over it, which the edit did not look at.
+* ``u_hscale.delay_word[0][164]`` has its Metal4 guide up to row E's
+  pin-edge row (160.8 to 168.0 um, 1.74 um of channel below CS_H), where
+  its Metal5 guide lies, and the via landed over the macro at 165.3 to
+  168.1 um.
+
+The twenty-fifth run takes the twenty-fourth run's flow with the edit's
+defaults at 2.4 um and two rows (the third trial of
+``runs/twenty_first_run.rst`` without its copies, which the Metal3
+closure now stands in for). It ran in a trial checkout from the ninth
+run's clock-tree database, with 8 threads. The global route is the
+twenty-fourth run's; the edit changed 202 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - twenty-fifth run
+     - twenty-fourth run
+     - twenty-second run
+   * - detailed-routing markers after rounds 0, 4, 8 and at the end
+     - 30,687; 40; 3; 3
+     - 30,309; 116; 10; 8
+     - 36,914; 173; 71; 8
+   * - where
+     - 3 Metal4 shorts to VDD on ``u_hscale.delay_word[0][164]`` at
+       x = 636.9 um, y = 164.9 to 168.1 um, over CS_H
+     - 6 Metal4 shorts on two nets at rows E and C, 2 Metal5 spacing
+     - 8 Metal4 shorts on four nets at row A
+
+``u_hscale.delay_word[0][164]`` keeps its short, now 28 um further east:
+its guides give Metal4 only in the via row (590.4 to 597.6 um, 153.6 to
+160.8 um) and Metal5 from 153.6 um up, and the detailed router ran
+Metal3 past the Metal4 guide and took its via stack over the macro at
+x = 636.9 um. Why it left the guide there was not read.
