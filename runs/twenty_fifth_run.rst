@@ -44,3 +44,34 @@ its guides give Metal4 only in the via row (590.4 to 597.6 um, 153.6 to
 160.8 um) and Metal5 from 153.6 um up, and the detailed router ran
 Metal3 past the Metal4 guide and took its via stack over the macro at
 x = 636.9 um. Why it left the guide there was not read.
+
+The run went on through the ECO, antenna and final stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - twenty-fifth run
+     - twenty-fourth run
+   * - extracted after detailed routing: setup, hold
+     - -2.10 ns (TNS -19.86 ns), -0.37 ns (TNS -10.24 ns)
+     - -2.16 ns, -0.41 ns
+   * - ECO: slew and capacitance violations found; cells added or resized
+       (hold buffers); nets routed again; markers after its route
+     - 71 and 70; 209 (137); 463; 0
+     - 71 and 72; 208 (135); 459; 6
+   * - antenna stage: nets over the ratio before, diodes, nets left;
+       markers
+     - 136, 281, 4; 0
+     - 138, 265, 3; 5
+   * - final stage: setup, hold; slew and capacitance violators
+     - -0.92 ns (TNS -2.24 ns), 0.00 ns; 111 and 47
+     - -0.62 ns (TNS -2.17 ns), 0.00 ns; 110 and 48
+
+This is the first run of the design whose router ended without a marker:
+after the ECO's routing ``u_hscale.delay_word[0][164]`` no longer
+shorts (whether the ECO routed it again for a changed cell or its search
+rounds repaired it was not read), and the antenna stage added no marker. Its timing has the twenty-fourth run's cause: the worst
+path ends at ``u_config.cs_wdata[45]_reg/D`` through ``_36758_``, which
+the ECO resized again, and ``place9188``, a ``sg13g2_buf_1`` whose net
+the ECO took from 1,078 um to 2,912 um (600 fF).

@@ -131,6 +131,50 @@ Metal5: the ECO had resized ``_36758_``, one of its nine loads
 again. The same ECO with ``-infinite_cap`` on its incremental global
 route (trial commit ``3dd4b37``, run by hand on this run's detailed
 route with 4 threads, stopped after the ECO) gave the same 208 cells, 459
-nets, the same six markers and ``net9172`` again at 3,162 um, so the
-detour does not come from the router's capacities; its cause was not
-found.
+nets, the same six markers and ``net9172`` again at 3,162 um. Its
+guides after the ECO show the path: from its pins in VW (x = 786 to 910
+um, y = 88 to 297 um) the net runs east on Metal5 over TB_0 to VE (x =
+1,764 to 1,800 um), takes its north-south runs there on Metal4, and comes
+back west on Metal5 at two other heights. VW's north-south layers were
+the fullest of the route (Metal2 77.0% and Metal4 79.6% of their tracks
+in this run's channel check), so the incremental route found no vertical
+way in VW; that ``-infinite_cap`` did not change it suggests that the
+option does not act on an incremental route, which was not checked
+further.
+
+Sign-off's verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mirbat_scl (not signed off): 23 passed; failed: slack,
+   record; open: routing, antenna, lvs, clocks, electrical; not applicable:
+   lock, frozen, rebuilt, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - twenty-fourth run
+     - ninth sign-off run
+   * - setup; hold
+     - -0.477 ns, 3 endpoints (TNS -0.980 ns; ``u_config.load_kind[3]_reg``
+       to ``u_config.cs_wdata[45]_reg/D``); +0.012 ns
+     - +0.114 ns; +0.020 ns
+   * - routing shorts; LVS shorts; DRC
+     - 2 (``stg_rdata[23]``, ``u_hscale.delay_word[0][164]``); 2; clean
+     - 5; 2; clean
+   * - antenna nets
+     - 3 (``u_line_buffers.macro_wdata[1]`` and ``net15181`` on Metal3,
+       ``net11571`` on Metal4)
+     - 2
+   * - slew and capacitance at the slow corner
+     - 102 (worst CS_H ``A_DIN[7]`` 3.082 ns) and 41 (worst
+       ``place9172/X`` 698.1 fF, limit 300)
+     - 54 and 27
+   * - clock slew at typical; port-register skew
+     - 196.95 ps at ``u_config.cfg_fs_base[29]_reg``, 6 pins; 0.674 ns at
+       slow, 8 of 302 port registers over 0.5 ns
+     - 208.7 ps, 6 pins; within 0.5 ns
+
+The record check failed only because the setup figure differs from
+``runs/signoff.csv`` (the ninth run's), which this run does not replace.

@@ -2,8 +2,10 @@
 # Not a check: it reports and never fails on a figure.
 #
 #   CLOCK_NETS_DB     database to read (a groute, droute or final stage)
-#   CLOCK_NETS_GUIDE  optional guide file; the routed length is then the
-#                     guides' length, else the wires' length in the database
+#   CLOCK_NETS_GUIDE  guide file of that database's global route; the
+#                     routed length is the guides' length (the wires'
+#                     length cannot be read in this OpenROAD's Tcl, and
+#                     the script stops without the file)
 #
 # For every clock net with a driver it prints the pins' half perimeter
 # (HPWL), the routed or guide length, and whether its pins lie on both
@@ -68,11 +70,10 @@ foreach net [$block getNets] {
     }
     set length [dict get $guide_length [$net getName]]
   } else {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      error "clock net [$net getName] has no wire"
-    }
-    set length [$wire getLength]
+    # This OpenROAD's Tcl returns dbWire getLength as a pointer that Tcl
+    # cannot read ("expected integer but got ..._p_uint64_t"), so the
+    # routed length needs the guide file.
+    error "clock_nets.tcl: give CLOCK_NETS_GUIDE; the wires' length cannot be read in Tcl"
   }
   set crosses 0
   foreach range $rows {
