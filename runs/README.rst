@@ -523,13 +523,25 @@ check.
      -
      - ``twenty_third_run.rst``
    * - twenty-fourth run: Metal3 closed in the router's tiles of the thin
-       R0 pin-edge rows
-     - detailed route
-     - -2.16 (extracted after detailed routing)
-     - -21.99 (same)
-     - -0.41 (same)
+       R0 pin-edge rows (trial commit ``b6cba8b``)
+     - sign-off
+     - -0.477 (sign-off)
+     - -0.980 (sign-off)
+     - +0.012 (sign-off)
      - 0
-     - 8 router markers: row A clean, 6 Metal4 shorts on two nets at rows
-       E and C
-     -
+     - 8 router markers after detailed routing (row A clean); sign-off: 2
+       shorts, 2 LVS shorts, 3 antenna nets; our clock skew 0.996
+     - 8.3441e5 (sign-off's figure)
      - ``twenty_fourth_run.rst``
+   * - twenty-fifth run: the guide edit over pin-edge rows under 2.4 um and
+       two rows over the macro, on the twenty-fourth run's flow (trial
+       commit ``4dff3f7``)
+     - sign-off
+     - -0.752 (sign-off)
+     - -1.036 (sign-off)
+     - -0.005 (sign-off)
+     - 0
+     - 3 router markers after detailed routing, none after the ECO; sign-off:
+       no short, LVS and DRC clean, 4 antenna nets; our clock skew 0.968
+     - 8.345e5 (sign-off's figure)
+     - ``twenty_fifth_run.rst``

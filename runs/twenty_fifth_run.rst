@@ -75,3 +75,64 @@ rounds repaired it was not read), and the antenna stage added no marker. Its tim
 path ends at ``u_config.cs_wdata[45]_reg/D`` through ``_36758_``, which
 the ECO resized again, and ``place9188``, a ``sg13g2_buf_1`` whose net
 the ECO took from 1,078 um to 2,912 um (600 fF).
+
+Sign-off (``signoff run signoff/mirbat_scl.toml -j 8`` in the trial
+checkout, without ``--record``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL mirbat_scl (not signed off): 23 passed; failed: routing, lvs,
+   slack, record; open: antenna, clocks, electrical; not applicable: lock,
+   frozen, rebuilt, levels
+
+Routing and LVS failed only on their pending rows: each reported
+``nothing fails under the pending row ... remove the row``. No short, no
+routing rule and no LVS mismatch was found, and DRC was clean; this is
+the first layout of the design with none. The record check failed only on
+the setup figure against ``runs/signoff.csv`` (the ninth run's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - twenty-fifth run
+     - ninth sign-off run
+   * - setup; hold
+     - -0.752 ns, 3 endpoints (TNS -1.036 ns;
+       ``u_vscale.stage_odd_read_reg`` to ``u_config.cs_wdata[45]_reg/D``);
+       -0.005 ns at fast, 1 endpoint (``u_hscale.delay_word[0][87]_reg`` to
+       ``delay_word[0][127]_reg/D``)
+     - +0.114 ns; +0.020 ns
+   * - routing shorts; LVS; DRC
+     - none; clean; clean
+     - 5; 2 shorts; clean
+   * - antenna nets
+     - 4 (``net12920`` on Metal4, ``scan_in[4]`` and ``net12045`` on
+       Metal3, one more)
+     - 2
+   * - slew and capacitance at the slow corner
+     - 105 (worst ``wire15294/A`` 5.249 ns) and 35 (worst
+       ``place9172/X`` 624.8 fF)
+     - 54 and 27
+   * - clock slew at typical; port-register skew at slow
+     - 210.47 ps at ``u_config.cfg_fs_base[29]_reg``, 6 pins; 0.653 ns, 7
+       of 302 over 0.5 ns
+     - 208.7 ps, 6 pins; within 0.5 ns
+   * - own checks
+     - clock tree (clk 3.273 ns, skew 0.968 ns) and channel routing (VW
+       Metal2 77.0%) failed, the other six passed
+     - clock tree (0.698 ns skew) and channel (73.7%) failed
+
+Reading
+-------
+
+The routing fixes of the twenty-second, twenty-fourth and twenty-fifth
+runs together close the routing and LVS classes: the guide edit keeps
+via stacks out of the R0 macros, and Metal3 closed in the router's own
+tiles of the thin pin-edge rows keeps nets off the rows where the
+written guides hold too little channel. The run is not adopted: the same
+global route sent two clock nets far round (our clock check 0.968 ns of
+skew), and the ECO's reroutes cost setup as in the twenty-fourth run.
+What the next run needs is these routing fixes with a global route that
+keeps the clock nets on their paths and an ECO whose nets are not routed
+again round VE.
