@@ -56,28 +56,6 @@ foreach inst [$block getInsts] {
   }]
   set_global_routing_region_adjustment $region -layer Metal5 -adjustment $adjustment
   puts "pin-edge gcell row of [$inst getName]: [format %.2f [ord::dbu_to_microns $row_low]] um, [format %.0f [expr {100 * $over_macro}]]% over the macro, adjustment $adjustment"
-  # Metal3 is closed along a pin-edge row with under 2.4 um (five tracks)
-  # of channel below the macro, rows A, C and E: the macro's Metal3
-  # obstruction covers the rest. The router keeps its gcells on a grid
-  # from 0, whatever -grid_origin says, and writes its guides 2.4 um
-  # higher (runs/nineteenth_run.rst): its tile for row A holds 3.96 um of
-  # channel below LB_T0, the guide that it writes 1.56 um. It ran nets
-  # along that tile on Metal3 (net11062, 396 um beside LB_T0), and the
-  # detailed router, out of tracks in the guide's 1.56 um, took them over
-  # the macro on Metal5 and shorted their Metal4 to the supply bars
-  # (runs/twenty_first_run.rst). The region is given in the router's own
-  # tiles and reaches 0.8 um below the tile and 1.0 um above it: on the
-  # ninth run's tree, a region of exactly the tile left Metal3's capacity
-  # unchanged, and this one took 1,465 tracks off it for row A's three
-  # macros, the tile's channel share (runs/twenty_fourth_run.rst).
-  if {[$box yMin] - $row_low < [ord::microns_to_dbu 2.4]} {
-    set tile_low [expr {$row_low - $origin}]
-    set region3 [lmap coordinate [list [$box xMin] [expr {$tile_low - 800}] [$box xMax] [expr {$tile_low + $gcell + 1000}]] {
-      ord::dbu_to_microns $coordinate
-    }]
-    set_global_routing_region_adjustment $region3 -layer Metal3 -adjustment 1.0
-    puts "pin-edge gcell row of [$inst getName]: Metal3 closed in the router's tile from [ord::dbu_to_microns $tile_low] um"
-  }
 }
 
 # Timing is left out of the net order: with it, each congestion round took
@@ -148,8 +126,6 @@ report_checks -path_delay max -group_path_count 10 -format end >> $build/groute/
 report_checks -path_delay min -group_path_count 10 -format end >> $build/groute/timing.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3 > $build/groute/paths.rpt
 report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} -digits 3 >> $build/groute/paths.rpt
-# Via stacks out of the R0 macros (flow/sram_routing.tcl)
-puts "pin-edge via guides: [pin_edge_via_guides] nets changed"
 write_guides $build/groute/$design.guide
 
 sram_route_end
