@@ -545,3 +545,15 @@ check.
        no short, LVS and DRC clean, 4 antenna nets; our clock skew 0.968
      - 8.345e5 (sign-off's figure)
      - ``twenty_fifth_run.rst``
+   * - twenty-sixth run: the ECO gives detoured nets their full-route
+       guides back, on the twenty-fifth run's route (trial commit
+       ``f9e7534``)
+     - sign-off
+     - +0.101 (sign-off)
+     - met
+     - -0.0055 (sign-off)
+     - 0
+     - no router marker after the ECO; sign-off: no short, LVS clean, DRC
+       clean, 4 antenna nets; our clock check 3.266 ns and 0.968 ns
+     - 8.3454e5 (sign-off's figure)
+     - ``twenty_sixth_run.rst``
