@@ -2,6 +2,7 @@
 source flow/common.tcl
 
 open_stage eco
+source flow/sram_routing.tcl
 set block [ord::get_db_block]
 set_parasitics
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -19,6 +20,7 @@ remove_fillers
 if {[check_antennas -report_file $reports/antenna_routed.rpt]} {
   repair_antennas sg13g2_antennanp -ratio_margin 20
   check_placement -verbose
+  puts "pin-edge via guides: [pin_edge_via_guides] nets changed"
   clear_congested_guides
   detailed_route -output_drc $reports/drc.rpt -droute_end_iter 16 -verbose 1
 }

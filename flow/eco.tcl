@@ -52,7 +52,7 @@ repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning
 # violations and left 40 misses of up to 0.222 ns (runs/third_signoff.rst).
 # Either way the misses come from late capture clocks and from the routes
 # of this stage's own repairs, which the margin can't foresee.
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.05
 
 # Only new and resized cells move
 sram_masters_as BLOCK
@@ -83,6 +83,20 @@ foreach inst $changed {
     }
   }
 }
+# Each such net's guides from the full route are kept. The incremental
+# route sends some of these nets far round (in the fifteenth run's ECO 19
+# nets grew by over 150 um), although the route that they had is free
+# again once their wires are gone. A net whose new guides are over 150 um
+# longer than its old ones gets the old ones back when every pin of it
+# lies in or next to an old guide (runs/sixteenth_run.rst).
+set old_guides [dict create]
+foreach net [dict keys $nets] {
+  set guides [guide_list $net]
+  if {[llength $guides]} {
+    dict set old_guides $net $guides
+  }
+}
+
 foreach net [dict keys $nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -92,6 +106,26 @@ puts "ECO: [llength $changed] cells added or resized, [dict size $nets] nets rou
 
 sram_masters_as CORE
 global_route -end_incremental -allow_congestion -grid_origin [route_grid_origin]
+set restored 0
+set detoured 0
+dict for {net guides} $old_guides {
+  set old_extent [guide_extent $guides]
+  set new_extent [guide_extent [guide_list $net]]
+  if {$new_extent - $old_extent <= [ord::microns_to_dbu 150.0]} {
+    continue
+  }
+  incr detoured
+  set guides [guides_to_pins $net $guides]
+  if {![llength $guides]} {
+    puts "ECO route of [$net getName]: [ord::dbu_to_microns $new_extent] um of guides against [ord::dbu_to_microns $old_extent] um, pins far from the old guides"
+    continue
+  }
+  puts "ECO route of [$net getName] kept from the full route: [ord::dbu_to_microns $new_extent] um of guides against [ord::dbu_to_microns $old_extent] um"
+  set_guides $net $guides
+  incr restored
+}
+puts "ECO routes over 150 um longer: $detoured, kept from the full route: $restored"
+puts "pin-edge via guides: [pin_edge_via_guides] nets changed"
 sram_route_end
 align_gcell_grid
 clear_congested_guides

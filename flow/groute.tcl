@@ -56,6 +56,28 @@ foreach inst [$block getInsts] {
   }]
   set_global_routing_region_adjustment $region -layer Metal5 -adjustment $adjustment
   puts "pin-edge gcell row of [$inst getName]: [format %.2f [ord::dbu_to_microns $row_low]] um, [format %.0f [expr {100 * $over_macro}]]% over the macro, adjustment $adjustment"
+  # Metal3 is closed along a pin-edge row with under 2.4 um (five tracks)
+  # of channel below the macro, rows A, C and E: the macro's Metal3
+  # obstruction covers the rest. The router keeps its gcells on a grid
+  # from 0, whatever -grid_origin says, and writes its guides 2.4 um
+  # higher (runs/nineteenth_run.rst): its tile for row A holds 3.96 um of
+  # channel below LB_T0, the guide that it writes 1.56 um. It ran nets
+  # along that tile on Metal3 (net11062, 396 um beside LB_T0), and the
+  # detailed router, out of tracks in the guide's 1.56 um, took them over
+  # the macro on Metal5 and shorted their Metal4 to the supply bars
+  # (runs/twenty_first_run.rst). The region is given in the router's own
+  # tiles and reaches 0.8 um below the tile and 1.0 um above it: on the
+  # ninth run's tree, a region of exactly the tile left Metal3's capacity
+  # unchanged, and this one took 1,465 tracks off it for row A's three
+  # macros, the tile's channel share (runs/twenty_fourth_run.rst).
+  if {[$box yMin] - $row_low < [ord::microns_to_dbu 2.4]} {
+    set tile_low [expr {$row_low - $origin}]
+    set region3 [lmap coordinate [list [$box xMin] [expr {$tile_low - 800}] [$box xMax] [expr {$tile_low + $gcell + 1000}]] {
+      ord::dbu_to_microns $coordinate
+    }]
+    set_global_routing_region_adjustment $region3 -layer Metal3 -adjustment 1.0
+    puts "pin-edge gcell row of [$inst getName]: Metal3 closed in the router's tile from [ord::dbu_to_microns $tile_low] um"
+  }
 }
 
 # Timing is left out of the net order: with it, each congestion round took
@@ -88,6 +110,34 @@ puts "cells moved off the macros: [move_off_macros]"
 detailed_placement
 check_placement -verbose
 
+# Clock nets routed alone. Routed among all the others, a few clock nets
+# went far round the crowded channels (in the ninth sign-off run a gated
+# u_config clock's root net 1.79 mm further down VW, which cost 0.1 ns of
+# skew; in the twenty-sixth run two clock nets, 3.266 ns of insertion).
+# Their routes with every signal net held back are kept here, and after
+# the full route they replace any clock route that is over 150 um longer
+# (the fifteenth run met the clock check so, 2.912 ns and 0.507 ns).
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+    $net setSpecial
+    lappend held $net
+  }
+}
+route_globally -allow_congestion
+set clock_routes [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![llength [$net getGuides]]} {
+    continue
+  }
+  set guides [guide_list $net]
+  dict set clock_routes $net [list [guide_extent $guides] $guides]
+}
+foreach net $held {
+  $net clearSpecial
+}
+puts "clock nets routed alone: [dict size $clock_routes]"
+
 # The hold buffers crowd the top of S under row E, and the second route
 # ends with single overflows at the pin edges there (53 in the run that
 # first got this far). They are let through to detailed routing, which has
@@ -111,6 +161,21 @@ if {$overflows > 100} {
 # as CORE, so they are left to the detailed-routing stage.
 repair_antennas sg13g2_antennanp -jumper_only -iterations 5 -ratio_margin 20
 
+# Clock routes given back after the antenna jumpers, so that the
+# jumpers' rewrite of the guides, if any, cannot undo them
+set replaced 0
+dict for {net route} $clock_routes {
+  lassign $route alone guides
+  set full [guide_extent [guide_list $net]]
+  if {$full - $alone <= [ord::microns_to_dbu 150.0]} {
+    continue
+  }
+  puts "clock route of [$net getName] kept from the clock-only route: [ord::dbu_to_microns $full] um of guides against [ord::dbu_to_microns $alone]"
+  set_guides $net $guides
+  incr replaced
+}
+puts "clock routes replaced: $replaced"
+
 # The timer takes no global routes that end with overflow, and the report
 # then rests on placement estimates.
 if {[catch {estimate_parasitics -global_routing}]} {
@@ -126,6 +191,8 @@ report_checks -path_delay max -group_path_count 10 -format end >> $build/groute/
 report_checks -path_delay min -group_path_count 10 -format end >> $build/groute/timing.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3 > $build/groute/paths.rpt
 report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} -digits 3 >> $build/groute/paths.rpt
+# Via stacks out of the R0 macros (flow/sram_routing.tcl)
+puts "pin-edge via guides: [pin_edge_via_guides] nets changed"
 write_guides $build/groute/$design.guide
 
 sram_route_end
