@@ -104,6 +104,61 @@ unset_case_analysis $mode_pins
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $mode_pins
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# Setup repair can string dozens of sg13g2_buf_1 (rebuffer*) along one
+# path within a few um. The estimates see them as met, and the second
+# route then finds the chain's delay: 33 in a row, 4.5 ns, on the path
+# into u_csc.g_channel[1].u_channel.c_cur[13]_reg in the twenty-eighth
+# run's first global route (-1.12 ns after the second route, against
+# +0.09 ns estimated). Chains of three or more within 100 um go, and
+# setup is repaired again without buffering (runs/eighth_signoff.rst:
+# -0.90 ns to -0.08 ns so). Without such chains nothing changes.
+proc rebuffer_chains {} {
+  set next [dict create]
+  set has_previous [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && ![llength [$net getBTerms]] && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+      set following [[lindex $loads 0] getInst]
+      dict set next $inst $following
+      dict set has_previous $following 1
+    }
+  }
+  set chains {}
+  dict for {first following} $next {
+    if {[dict exists $has_previous $first]} {
+      continue
+    }
+    set chain [list $first]
+    set inst $first
+    while {[dict exists $next $inst]} {
+      set inst [dict get $next $inst]
+      lappend chain $inst
+    }
+    set xs [lmap inst $chain {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $chain {lindex [$inst getLocation] 1}]
+    if {[llength $chain] >= 3
+        && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= [ord::microns_to_dbu 100.0]
+        && [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= [ord::microns_to_dbu 100.0]} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+set chains [rebuffer_chains]
+set names [concat {*}[lmap chain $chains {lmap inst $chain {$inst getName}}]]
+puts "rebuffer chains removed: [llength $chains], [llength $names] cells"
+if {[llength $names]} {
+  # remove_buffers with no argument strips every buffer, the tree too
+  remove_buffers {*}$names
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.05
 sram_masters_as BLOCK
 puts "cells moved off the macros: [move_off_macros]"
