@@ -304,7 +304,6 @@ proc balance_leaves {clock spread rounds} {
     }
 
     set delayed 0
-    set upstream 0
     dict for {net sinks} $leaves {
       if {[tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 0}]] >= $latest - $spread} {
         continue
@@ -324,26 +323,9 @@ proc balance_leaves {clock spread rounds} {
         set x [expr {[tcl::mathfunc::round [expr {double([::tcl::mathop::+ {*}$xs]) / [llength $xs]}]]}]
         set y [expr {[tcl::mathfunc::round [expr {double([::tcl::mathop::+ {*}$ys]) / [llength $ys]}]]}]
       } elseif {[$net getFirstOutput] ne "NULL"} {
-        set driver [[$net getFirstOutput] getInst]
-        set box [$driver getBBox]
+        set box [[[$net getFirstOutput] getInst] getBBox]
         set x [$box xMax]
         set y [$box yMin]
-        # Where the driver is a buffer whose net reaches only these sinks,
-        # the buffer goes in front of the driver's input, so that the
-        # driver still drives the leaf's long wire. A sg13g2_buf_4 beside
-        # the driver drove 790 um to six u_config registers at 212.7 ps of
-        # slew at typical (the limit is 150 ps) in the twenty-sixth run.
-        set input [$driver findITerm A]
-        if {[string match sg13g2_buf_* [[$driver getMaster] getName]] && $input ne "NULL" && [$input getNet] ne "NULL"
-            && [llength [lsearch -all -exact [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]] == [llength $sinks]} {
-          set name ${clock}_balance_${round}_$delayed
-          insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$input getNet] getName]] \
-            -load_pins [get_pins "[$driver getName]/A"] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
-          incr delayed
-          incr upstream
-          continue
-        }
       } else {
         continue
       }
@@ -354,7 +336,7 @@ proc balance_leaves {clock spread rounds} {
         -location $location -buffer_name $name -net_name ${name}_net
       incr delayed
     }
-    puts [format "leaf balancing of %s, round %d: latest sink %.3f ns, %d leaves delayed, %d of them ahead of their driver" $clock $round $latest $delayed $upstream]
+    puts [format "leaf balancing of %s, round %d: latest sink %.3f ns, %d leaves delayed" $clock $round $latest $delayed]
     if {!$delayed} {
       break
     }

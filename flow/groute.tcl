@@ -101,7 +101,14 @@ route_globally -allow_congestion
 estimate_parasitics -global_routing
 set mode_pins [get_ports {test_mode scan_en}]
 unset_case_analysis $mode_pins
-repair_design -slew_margin 10 -cap_margin 10
+# The flow's wire estimates read 0.72 of the extracted capacitance and
+# 0.61 of the resistance (scripts/analysis/rc_fit.py, runs/twenty_third_run.rst),
+# so a net that meets its limits here can miss them once extracted: the
+# enable of u_config.g_matrix_gate[3] (an o21ai_1 over 1.48 mm of routed
+# wire) was left to the ECO, whose buffer's reroute made it 2.04 mm and
+# 6.1 ns of slew, the twenty-seventh run's only setup miss at sign-off
+# (-0.241 ns). The margins make up the estimates' shortfall.
+repair_design -slew_margin 40 -cap_margin 30
 set_case_analysis 0 $mode_pins
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 # Setup repair can string dozens of sg13g2_buf_1 (rebuffer*) along one
