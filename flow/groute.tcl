@@ -98,17 +98,38 @@ route_globally -allow_congestion
 # SRAM masters read as BLOCK, since it fails on a CORE macro. The repaired
 # design is routed again from scratch: the incremental route took over 20
 # minutes after the hold repair, a full one a few.
+# Wire parasitics fitted to the extraction (scripts/analysis/rc_fit.py
+# over the ninth sign-off run's 40,141 routed signal nets; the flow's
+# estimates read 0.72 of the extracted capacitance and 0.61 of the
+# resistance) for this stage's repairs and report. The earlier stages
+# keep the flow's estimates, which the tree was built to: with the fitted
+# ones from placement on, the tree came 0.4 ns later
+# (runs/twenty_third_run.rst). A net that met its limits here on the
+# flow's estimates could miss them once extracted: the enable of
+# u_config.g_matrix_gate[3] (an o21ai_1 over 1.48 mm of routed wire) was
+# left to the ECO, whose buffer's reroute made it 2.04 mm and 6.1 ns of
+# slew, the twenty-seventh run's only setup miss at sign-off (-0.241 ns).
+foreach {corner factor} {slow 1.0 fast 0.786} {
+  foreach {layer resistance capacitance} {
+    Metal1 0.487 0.176
+    Metal2 0.487 0.176
+    Metal3 0.493 0.227
+    Metal4 0.490 0.184
+    Metal5 0.493 0.220
+  } {
+    set_layer_rc -corner $corner -layer $layer -resistance [expr {$factor * $resistance * 1e-3}] \
+      -capacitance [expr {$factor * $capacitance * 1e-3}]
+  }
+  foreach via {Via1 Via2 Via3 Via4} {
+    set_layer_rc -corner $corner -via $via -resistance [expr {$factor * 22.4e-3}]
+  }
+  set_wire_rc -corner $corner -signal -resistance [expr {$factor * 2.61e-3}] -capacitance [expr {$factor * 0.209e-3}]
+  set_wire_rc -corner $corner -clock -resistance [expr {$factor * 2.68e-3}] -capacitance [expr {$factor * 0.207e-3}]
+}
 estimate_parasitics -global_routing
 set mode_pins [get_ports {test_mode scan_en}]
 unset_case_analysis $mode_pins
-# The flow's wire estimates read 0.72 of the extracted capacitance and
-# 0.61 of the resistance (scripts/analysis/rc_fit.py, runs/twenty_third_run.rst),
-# so a net that meets its limits here can miss them once extracted: the
-# enable of u_config.g_matrix_gate[3] (an o21ai_1 over 1.48 mm of routed
-# wire) was left to the ECO, whose buffer's reroute made it 2.04 mm and
-# 6.1 ns of slew, the twenty-seventh run's only setup miss at sign-off
-# (-0.241 ns). The margins make up the estimates' shortfall.
-repair_design -slew_margin 40 -cap_margin 30
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $mode_pins
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 # Setup repair can string dozens of sg13g2_buf_1 (rebuffer*) along one
