@@ -262,7 +262,8 @@ pitch of 2.4 um. Buses run with bit 0 at the west end.
      - 1278.72 to 1341.12
 
 The positions are those of the committed pin table (``doc/pins_a.inc``,
-written from the ninth sign-off run's database). The AXI4 group sits under VW because the R data climbs VW to C1. Revision B
+written from the ninth sign-off run's database; the thirtieth run's
+gives the same table). The AXI4 group sits under VW because the R data climbs VW to C1. Revision B
 needs 68 tile pins, 163 um at this pitch, and the west end has 639 um free.
 Revision B puts them at 55.20 to 216.00 um (``doc/pins_b.inc``).
 

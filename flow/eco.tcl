@@ -51,7 +51,10 @@ repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning
 # to 0.085 ns; 0.03 ns took 307 buffers and 1,054 nets, ended at 2,166
 # violations and left 40 misses of up to 0.222 ns (runs/third_signoff.rst).
 # Either way the misses come from late capture clocks and from the routes
-# of this stage's own repairs, which the margin can't foresee.
+# of this stage's own repairs, which the margin can't foresee. 0.03 ns
+# left one miss of 5.5 ps at sign-off in the twenty-sixth run; 0.05 ns,
+# with the clock nets on their own routes, left none in the twenty-seventh
+# and thirtieth runs, with 97 and 62 hold buffers.
 repair_timing -hold -hold_margin 0.05
 
 # Only new and resized cells move

@@ -5,9 +5,10 @@ Each row is a run that decided something; its record is the file named.
 Figures are at the slow corner (setup) and at both corners (hold), with
 placement estimates unless the row says otherwise. Cell area is the
 standard cells' area. The pictures ``layout.png`` (the routed layout of
-the ninth sign-off run, from ``build/final/mirbat_scl.odb``) and
+the thirtieth run, from ``build/final/mirbat_scl.odb``) and
 ``placement.png`` (the placement after the clock tree, from
-``build/cts/mirbat_scl.odb``) are made by ``flow/layout_picture.py`` with
+``build/cts/mirbat_scl.odb``, the ninth run's, which the thirtieth run
+shares) are made by ``flow/layout_picture.py`` with
 ``make layout-picture``, and each names its generator in its caption.
 They show the SRAMs with their short names, the die, revision B's band
 and the standard cells as a density map: each square of three rows takes
@@ -22,9 +23,10 @@ port, channel, fill and write-data registers to the line buffers'
 and TB_1 to the ``tile_tdata`` ports. Both are drawn as their routed
 wires, or in the placement as straight lines from each driver to its
 loads. The power grid is not drawn. ``layout_b.png`` is revision B built
-by its ECO on the ninth run's database
-(``build/revb/final/mirbat_scl.odb``, ``runs/revision_b_first.rst``),
-drawn the same way. ``signoff.csv`` holds that run's main figures,
+by its ECO on the thirtieth run's database
+(``build/revb/final/mirbat_scl.odb``, ``runs/revision_b_thirtieth.rst``),
+drawn the same way. ``signoff.csv`` holds the thirtieth run's main
+figures for both revisions,
 written by ``make signoff SIGNOFF_ARGS=--record``, for sign-off's record
 check.
 
@@ -557,3 +559,60 @@ check.
        clean, 4 antenna nets; our clock check 3.266 ns and 0.968 ns
      - 8.3454e5 (sign-off's figure)
      - ``twenty_sixth_run.rst``
+   * - twenty-seventh run: clock nets routed alone first, on the
+       twenty-sixth run's flow; ECO hold margin 0.05 ns (trial commit
+       ``be953e7``)
+     - sign-off
+     - -0.241 (sign-off)
+     - -0.241 (sign-off)
+     - +0.059 (sign-off)
+     - 0
+     - 2 router markers after the ECO; sign-off: 1 short, 1 LVS short, DRC
+       clean, 3 antenna nets; our clock check 2.727 ns and 0.385 ns, passed
+     - 8.3377e5 (sign-off's figure)
+     - ``twenty_seventh_run.rst``
+   * - twenty-eighth run: leaf-balancing buffers ahead of their driver,
+       rebuffer chains removed at the global route (trial commit
+       ``cea6c7d``)
+     - final stage
+     - -1.16
+     - -2.89
+     - 0.00
+     - 0
+     - no router marker; 4 antenna nets; our clock check 2.827 ns and
+       0.698 ns, failed
+     -
+     - ``twenty_eighth_run.rst``
+   * - twenty-ninth run: global-route repair margins of 40% slew and 30%
+       capacitance (trial commit ``d44d058``)
+     - final stage
+     - -3.69
+     - -85.72
+     - 0.00
+     - 0
+     - 5 router markers; 4 antenna nets; our clock check 2.703 ns and
+       0.399 ns, passed
+     -
+     - ``twenty_ninth_run.rst``
+   * - thirtieth run: wire figures fitted to the extraction for the
+       global-route stage (trial commit ``e2120cc``), adopted
+     - sign-off
+     - +0.225 (sign-off)
+     - met
+     - +0.044 (sign-off)
+     - 0
+     - 2 router markers; sign-off OPEN: 1 short, 1 LVS short, DRC clean, 7
+       antenna nets, 28 slew and 8 capacitance misses; our clock check
+       2.726 ns and 0.370 ns, passed
+     - 8.3519e5 (sign-off's figure)
+     - ``thirtieth_run.rst``
+   * - revision B on the thirtieth run's database
+     - sign-off
+     - +0.225 (sign-off)
+     - met
+     - +0.044 (sign-off)
+     - 0
+     - sign-off OPEN: A's short and LVS short, 8 antenna nets (A's 7 and
+       one tile net), frozen 8 of 8; own checks passed
+     - 8.3905e5 (sign-off's figure)
+     - ``revision_b_thirtieth.rst``
