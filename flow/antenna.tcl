@@ -9,21 +9,29 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set reports $build/antenna
 file mkdir $reports
 
-# One round of diodes and routing, in a session of its own. Run inside the
-# ECO session, whose incremental global route was still loaded, the same
-# round left 25 nets over the ratio and 3,222 router markers; alone it
-# left 6 and 1,520 (runs/eco_antennas.rst). A second round cleared the
-# eleventh sign-off run's last 3 nets but took the router from 23 markers
-# to 46, since its routing takes up the whole design again
-# (runs/eleventh_signoff.rst).
+# Rounds of diodes and routing, in a session of its own. Run inside the
+# ECO session, whose incremental global route was still loaded, one round
+# left 25 nets over the ratio and 3,222 router markers; alone it left 6
+# and 1,520 (runs/eco_antennas.rst). A second round cleared the eleventh
+# sign-off run's last 3 nets but took the router from 23 markers to 46
+# (runs/eleventh_signoff.rst), and the eighteenth run's from 10 to 20,
+# Metal4 shorts at the R0 pin edges (runs/eighteenth_run.rst). With the
+# pin-edge via guide edit before each round's routing, rounds are now
+# repeated, up to three, while nets stay over the ratio: in the
+# thirty-first run the second round gave 9 diodes to the first round's 7
+# nets left and none stayed over, with sign-off's one short unchanged
+# (runs/thirty_first_run.rst).
 remove_fillers
-if {[check_antennas -report_file $reports/antenna_routed.rpt]} {
+set round 0
+while {$round < 3 && [check_antennas -report_file $reports/antenna_round$round.rpt]} {
+  incr round
   repair_antennas sg13g2_antennanp -ratio_margin 20
   check_placement -verbose
-  puts "pin-edge via guides: [pin_edge_via_guides] nets changed"
+  puts "antenna round $round: pin-edge via guides: [pin_edge_via_guides] nets changed"
   clear_congested_guides
   detailed_route -output_drc $reports/drc.rpt -droute_end_iter 16 -verbose 1
 }
+puts "antenna rounds: $round"
 check_antennas -report_file $reports/antenna.rpt
 
 # Fill with plain fill cells. Decap cells break M1.b here.
