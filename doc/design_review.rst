@@ -214,5 +214,6 @@ extraction (``runs/third_signoff.rst``); the band trees reached 2.924 ns with
 0.568 ns of skew in the sixth sign-off run (``runs/sixth_signoff.rst``) and
 2.989 ns with 0.698 ns in the ninth, whose global route sent one gated
 clock's root net 1.79 mm round (``runs/ninth_signoff.rst``,
-``scripts/clock_tree.tcl``), and 2.726 ns with 0.370 ns in the thirtieth,
-whose clock nets are routed alone first (``runs/thirtieth_run.rst``).
+``scripts/clock_tree.tcl``), and 2.726 ns with 0.370 ns in the
+thirtieth (2.724 ns in the thirty-first), whose clock nets are routed
+alone first (``runs/thirtieth_run.rst``).
