@@ -79,7 +79,16 @@ more (0 nets break an antenna rule). The row is removed with this run.
 
 The router's two further markers after the second round did not reach
 sign-off, whose routing check found the same one short as in the
-thirtieth run. The run is adopted as revision A, and revision B is built
+thirtieth run. That short is the detailed-routing stage's own, kept
+through the ECO and the antenna rounds (each stage's ``drc.rpt`` names
+it): ``u_fetch.line_base[25]`` runs Metal4 from CS_H's bottom edge
+(y 162.54 um) up to 168.1 um at x 643.6 to 644.3 um, over the macro and
+across its VSS bar. The net's global-route guides (``groute/mirbat_scl.guide``)
+give it Metal4 only at x 676.8 to 684.0 um below the macro and a Metal5
+box from 153.6 to 175.2 um that takes in the two gcell rows over the
+macro, so the router left its Metal4 guide to climb to that Metal5 box
+32 um further west. Why the guide edit left the Metal5 box over the
+macro for this net was not read. The run is adopted as revision A, and revision B is built
 again on it (``runs/revision_b_thirtieth.rst`` keeps B on the thirtieth
 run). A second sign-off run of A with ``--record``, on the same
 database, gave the same figures and wrote them to ``runs/signoff.csv``.
