@@ -26,8 +26,9 @@ loads. The power grid is not drawn. ``layout_b.png`` is revision B built
 by its ECO on the thirty-first run's database
 (``build/revb/final/mirbat_scl.odb``, ``runs/thirty_first_run.rst``),
 drawn the same way. ``signoff.csv`` holds the thirty-first run's main
-figures for both revisions,
-written by ``make signoff SIGNOFF_ARGS=--record``, for sign-off's record
+figures for both revisions, written by ``signoff run ... --record`` on
+each level in that run's trial checkout (``make signoff
+SIGNOFF_ARGS=--record`` passes the same flag), for sign-off's record
 check.
 
 .. list-table::
