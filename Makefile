@@ -146,7 +146,7 @@ $(ECO): $(BUILD)/eco/inputs.sha
 	@grep -E 'DRT-0199|Number of violations' $(@D)/eco.log | tail -1
 
 $(BUILD)/antenna/inputs.sha: $(ECO) FORCE
-	$(call hash_inputs,,$(COMMON) flow/antenna.tcl $(ECO))
+	$(call hash_inputs,,$(COMMON) flow/antenna.tcl $(ECO) $(BUILD)/eco/drc.rpt)
 
 $(ANTENNA): $(BUILD)/antenna/inputs.sha
 	$(call run_openroad,antenna)

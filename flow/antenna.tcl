@@ -1,4 +1,5 @@
-# Antenna diodes on the routed ECO database, then fill
+# Antenna diodes, and the nets of the last route's markers routed again, on the
+# routed ECO database, then fill
 source flow/common.tcl
 
 open_stage eco
@@ -21,15 +22,69 @@ file mkdir $reports
 # thirty-first run the second round gave 9 diodes to the first round's 7
 # nets left and none stayed over, with sign-off's one short unchanged
 # (runs/thirty_first_run.rst).
+#
+# The same rounds route again, from their guides, the nets that the last
+# detailed route left in a marker: the router's last rounds keep a short
+# that it made while it searched, although the net has a clean path along
+# its guides once its own wire is gone. In the thirty-first run that was
+# u_fetch.line_base[25], kept from the detailed-routing stage through the
+# ECO and both antenna rounds, on Metal4 across CS_H's VSS bar; routed
+# again alone from its guides, it took none (runs/thirty_second_run.rst).
+# A round runs while nets are over the ratio or the last route (the ECO's,
+# then the round's own) left markers on signal nets.
+#
+# The signal nets named in a detailed-routing marker report
+proc marker_nets {report} {
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  foreach {all sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      # The report escapes brackets in names; the database may not.
+      set name [string range $source 4 end]
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "marker_nets: no net [string range $source 4 end] in the database ($report)"
+      }
+      if {![$net isSpecial] && $net ni $names} {
+        lappend names $net
+      }
+    }
+  }
+  return $names
+}
+
 remove_fillers
 set round 0
-while {$round < 3 && [check_antennas -report_file $reports/antenna_round$round.rpt]} {
+set markers $build/eco/drc.rpt
+while {$round < 3} {
+  set over [check_antennas -report_file $reports/antenna_round$round.rpt]
+  set rerouted [marker_nets $markers]
+  if {!$over && ![llength $rerouted]} {
+    break
+  }
   incr round
-  repair_antennas sg13g2_antennanp -ratio_margin 20
-  check_placement -verbose
+  if {$over} {
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    check_placement -verbose
+  }
+  foreach net $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "antenna round $round: nets in the last route's markers routed again: [llength $rerouted] [lmap net $rerouted {$net getName}]"
   puts "antenna round $round: pin-edge via guides: [pin_edge_via_guides] nets changed"
   clear_congested_guides
-  detailed_route -output_drc $reports/drc.rpt -droute_end_iter 16 -verbose 1
+  set markers $reports/drc.rpt
+  detailed_route -output_drc $markers -droute_end_iter 16 -verbose 1
 }
 puts "antenna rounds: $round"
 check_antennas -report_file $reports/antenna.rpt
