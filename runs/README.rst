@@ -5,10 +5,10 @@ Each row is a run that decided something; its record is the file named.
 Figures are at the slow corner (setup) and at both corners (hold), with
 placement estimates unless the row says otherwise. Cell area is the
 standard cells' area. The pictures ``layout.png`` (the routed layout of
-the thirty-first run, from ``build/final/mirbat_scl.odb``) and
+the thirty-second run, from ``build/final/mirbat_scl.odb``) and
 ``placement.png`` (the placement after the clock tree, from
-``build/cts/mirbat_scl.odb``, the ninth run's, which the thirtieth and
-thirty-first runs share) are made by ``flow/layout_picture.py`` with
+``build/cts/mirbat_scl.odb``, the ninth run's, which the thirtieth to
+thirty-second runs share) are made by ``flow/layout_picture.py`` with
 ``make layout-picture``, and each names its generator in its caption.
 They show the SRAMs with their short names, the die, revision B's band
 and the standard cells as a density map: each square of three rows takes
@@ -23,9 +23,9 @@ port, channel, fill and write-data registers to the line buffers'
 and TB_1 to the ``tile_tdata`` ports. Both are drawn as their routed
 wires, or in the placement as straight lines from each driver to its
 loads. The power grid is not drawn. ``layout_b.png`` is revision B built
-by its ECO on the thirty-first run's database
-(``build/revb/final/mirbat_scl.odb``, ``runs/thirty_first_run.rst``),
-drawn the same way. ``signoff.csv`` holds the thirty-first run's main
+by its ECO on the thirty-second run's database
+(``build/revb/final/mirbat_scl.odb``, ``runs/thirty_second_run.rst``),
+drawn the same way. ``signoff.csv`` holds the thirty-second run's main
 figures for both revisions, written by ``signoff run ... --record`` on
 each level in that run's trial checkout (``make signoff
 SIGNOFF_ARGS=--record`` passes the same flag), for sign-off's record
@@ -640,3 +640,27 @@ check.
        8 nets over the ratio), frozen 8 of 8; own checks passed
      - 8.3911e5 (sign-off's figure)
      - ``thirty_first_run.rst``
+   * - thirty-second run: the antenna rounds route again the nets of the
+       last route's markers, on the thirty-first run's ECO database,
+       adopted
+     - sign-off
+     - +0.216 (sign-off)
+     - met
+     - +0.058 (sign-off)
+     - 0
+     - sign-off: no short, LVS clean, DRC clean, no antenna net, 24 slew
+       and 9 capacitance misses; our clock check 2.739 ns and 0.385 ns,
+       passed
+     - 8.3524e5 (sign-off's figure)
+     - ``thirty_second_run.rst``
+   * - revision B on the thirty-second run's database
+     - sign-off
+     - +0.216 (sign-off)
+     - met
+     - +0.058 (sign-off)
+     - 0
+     - sign-off: no short, LVS clean, no antenna net (8 diodes on B's 8
+       nets over the ratio), frozen 8 of 8; the ECO's route ended at 0
+       markers
+     - 8.3911e5 (sign-off's figure)
+     - ``thirty_second_run.rst``
