@@ -285,36 +285,6 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 
-# Sinks ({x y pin}) in groups whose members lie within reach of the
-# group's first sink in x and y, as {x y pins} with the group's centre
-proc sink_groups {points reach} {
-  set groups {}
-  foreach point [lsort -integer -index 0 $points] {
-    lassign $point x y pin
-    set found -1
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex $groups $index 0] x0 y0
-      if {abs($x - $x0) < $reach && abs($y - $y0) < $reach} {
-        set found $index
-        break
-      }
-    }
-    if {$found < 0} {
-      lappend groups [list $point]
-    } else {
-      lset groups $found [concat [lindex $groups $found] [list $point]]
-    }
-  }
-  set result {}
-  foreach group $groups {
-    set xs [lmap point $group {lindex $point 0}]
-    set ys [lmap point $group {lindex $point 1}]
-    lappend result [list [expr {round(double([::tcl::mathop::+ {*}$xs]) / [llength $xs])}] \
-      [expr {round(double([::tcl::mathop::+ {*}$ys]) / [llength $ys])}] [lmap point $group {lindex $point 2}]]
-  }
-  return $result
-}
-
 # Leaf balancing
 # The tree builder leaves the leaves of one clock spread over 0.55 ns, and
 # its gated branches are balanced only coarsely. Each leaf whose earliest
@@ -338,43 +308,32 @@ proc balance_leaves {clock spread rounds} {
       if {[tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 0}]] >= $latest - $spread} {
         continue
       }
-      # The buffer stands amid the sinks. Where the sinks lie far apart, a
-      # leaf of registers gets a buffer amid each group of them within
-      # 100 um, and any other leaf one beside its driver: amid the sinks of
-      # such a leaf, such as two SRAMs' clock pins, it lengthened the leaf's
-      # wire (0.8 ns on TB_0). Beside the driver, one buffer drove five
-      # u_config registers at the pocket's mouth and one 360 um west, all
-      # 290 um from it, at 204 ps of slew at the typical corner against
-      # sign-off's 200 ps (runs/thirty_third_run.rst).
-      set points {}
-      set macro_sink 0
+      # The buffer stands amid the sinks, or beside the leaf's driver where
+      # the sinks lie far apart: amid those, such as two SRAMs' clock pins,
+      # it lengthened the leaf's wire (0.8 ns on TB_0).
+      set xs {}
+      set ys {}
       foreach sink $sinks {
-        set iterm [sta::sta_to_db_pin [get_pins [lindex $sink 1]]]
-        set box [$iterm getBBox]
-        lappend points [list [$box xMin] [$box yMin] [lindex $sink 1]]
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-          set macro_sink 1
-        }
+        set box [[sta::sta_to_db_pin [get_pins [lindex $sink 1]]] getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
       }
-      set groups [sink_groups $points [ord::microns_to_dbu 100.0]]
-      if {[llength $groups] > 1 && $macro_sink} {
-        if {[$net getFirstOutput] eq "NULL"} {
-          continue
-        }
+      if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < [ord::microns_to_dbu 100.0]
+          && [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] < [ord::microns_to_dbu 100.0]} {
+        set x [expr {[tcl::mathfunc::round [expr {double([::tcl::mathop::+ {*}$xs]) / [llength $xs]}]]}]
+        set y [expr {[tcl::mathfunc::round [expr {double([::tcl::mathop::+ {*}$ys]) / [llength $ys]}]]}]
+      } elseif {[$net getFirstOutput] ne "NULL"} {
         set box [[[$net getFirstOutput] getInst] getBBox]
-        set groups [list [list [$box xMax] [$box yMin] [lmap point $points {lindex $point 2}]]]
+        set x [$box xMax]
+        set y [$box yMin]
+      } else {
+        continue
       }
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       set name ${clock}_balance_${round}_$delayed
-      set part 0
-      foreach group $groups {
-        lassign $group x y pins
-        set buffer [expr {$part ? "${name}_$part" : $name}]
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
-          -load_pins [get_pins $pins] \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-          -buffer_name $buffer -net_name ${buffer}_net
-        incr part
-      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+        -load_pins [get_pins [lmap sink $sinks {lindex $sink 1}]] \
+        -location $location -buffer_name $name -net_name ${name}_net
       incr delayed
     }
     puts [format "leaf balancing of %s, round %d: latest sink %.3f ns, %d leaves delayed" $clock $round $latest $delayed]

@@ -187,137 +187,6 @@ foreach flop $port_registers {
 }
 puts "write port registers placed at the pocket's mouth: [llength $port_registers] in [expr {$index + 1}] rows"
 
-# The coefficient stores' inputs: a buffer at each pin, and one at the
-# store's end by the pocket's mouth. The write port at the mouth drives
-# each data bit to both stores, whose pins lie at the same x, CS_H's
-# facing S and CS_V's facing into the pocket, so each wire runs out from
-# the mouth twice. The placer's estimates draw one trunk across CS_H for
-# both, half the routed length, and repair put buffers in the pocket for
-# CS_H's pins (place11656 for A_DIN[6], 274 um from its pin across the
-# store): in the thirty-first run 12 of the 24 slew misses at sign-off
-# were these pins, up to 2.85 ns against 0.595 ns (runs/thirty_third_run.rst).
-# With a buffer of its own for each store, in the rows at that store's
-# pin edge by the mouth, each wire runs one way along one store, and a
-# buffer at the pin keeps the macro's input slew off that wire. Both are
-# held where they are put until legalization, which places them again if
-# repair has resized them; they are not kept from repair, since the
-# placer's repair buffers the nets that they drive.
-proc pin_edge_rows {macro} {
-  set bbox [$macro getBBox]
-  set pins_south [expr {[$macro getOrient] eq "R0"}]
-  set rows {}
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    if {[$box xMax] <= [$bbox xMin] || [$box xMin] >= [$bbox xMax]} {
-      continue
-    }
-    set distance [expr {$pins_south ? [$bbox yMin] - [$box yMax] : [$box yMin] - [$bbox yMax]}]
-    if {$distance >= 0 && $distance < [ord::microns_to_dbu 30.0]} {
-      lappend rows [list $distance $row]
-    }
-  }
-  return [lsort -integer -index 0 $rows]
-}
-
-# The free place nearest to target_x (the cell's left edge) in the given
-# rows ({distance row} pairs), within x_lo to x_hi, counting a row's
-# distance as an x offset; taken is a dict of row to {x1 x2} intervals.
-proc place_near {inst rows target_x x_lo x_hi taken_name} {
-  upvar $taken_name taken
-  set width [[$inst getMaster] getWidth]
-  set best {}
-  foreach entry $rows {
-    lassign $entry distance row
-    set site [$row getSpacing]
-    set origin [lindex [$row getOrigin] 0]
-    set lo [expr {max([[$row getBBox] xMin], $x_lo)}]
-    set hi [expr {min([[$row getBBox] xMax], $x_hi)}]
-    set used [expr {[dict exists $taken $row] ? [lsort -integer -index 0 [dict get $taken $row]] : {}}]
-    set free {}
-    set start $lo
-    foreach interval $used {
-      lassign $interval u1 u2
-      if {$u1 > $start} {
-        lappend free [list $start [expr {min($u1, $hi)}]]
-      }
-      set start [expr {max($start, $u2)}]
-    }
-    lappend free [list $start $hi]
-    foreach interval $free {
-      lassign $interval a b
-      set x [expr {min(max($target_x, $a), $b - $width)}]
-      set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
-      if {$x < $a || $x + $width > $b} {
-        continue
-      }
-      set cost [expr {abs($x - $target_x) + $distance}]
-      if {![llength $best] || $cost < [lindex $best 0]} {
-        set best [list $cost $row $x]
-      }
-    }
-  }
-  if {![llength $best]} {
-    error "no room for [$inst getName] at the pin edge"
-  }
-  lassign $best cost row x
-  $inst setOrient [$row getOrient]
-  $inst setLocation $x [lindex [$row getOrigin] 1]
-  $inst setPlacementStatus FIRM
-  dict lappend taken $row [list $x [expr {$x + $width}]]
-}
-
-set pin_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
-set side_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-set store_buffers {}
-foreach macro [list $store_h $store_v] {
-  set rows [pin_edge_rows $macro]
-  set bbox [$macro getBBox]
-  set taken [dict create]
-  foreach flop $captures {
-    set location [$flop getLocation]
-    foreach entry $rows {
-      set row [lindex $entry 1]
-      if {[lindex [$row getOrigin] 1] == [lindex $location 1]} {
-        dict lappend taken $row [list [lindex $location 0] [expr {[lindex $location 0] + [[$flop getMaster] getWidth]}]]
-      }
-    }
-  }
-  set pins {}
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"
-        || [string match *CLK* [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
-      continue
-    }
-    lassign [$iterm getAvgXY] ok pin_x pin_y
-    lappend pins [list $pin_x $iterm]
-  }
-  set store [lindex [split [$macro getName] .] 1]
-  foreach entry [lsort -integer -decreasing -index 0 $pins] {
-    lassign $entry pin_x iterm
-    set net [$iterm getNet]
-    set suffix [regsub -all {\[|\]} [[$iterm getMTerm] getName] _]
-    set side [odb::dbInst_create $block $side_buffer_master ${store}_side_$suffix]
-    set pin [odb::dbInst_create $block $pin_buffer_master ${store}_pin_$suffix]
-    set side_net [odb::dbNet_create $block ${store}_side_${suffix}_net]
-    set pin_net [odb::dbNet_create $block ${store}_pin_${suffix}_net]
-    $iterm disconnect
-    [$side findITerm A] connect $net
-    [$side findITerm X] connect $side_net
-    [$pin findITerm A] connect $side_net
-    [$pin findITerm X] connect $pin_net
-    $iterm connect $pin_net
-    place_near $side $rows [expr {[$bbox xMax] - [$side_buffer_master getWidth]}] [$bbox xMin] [$bbox xMax] taken
-    place_near $pin $rows [expr {$pin_x - [$pin_buffer_master getWidth] / 2}] [$bbox xMin] [$bbox xMax] taken
-    lappend store_buffers $side $pin
-  }
-}
-puts "coefficient store input buffers: [llength $store_buffers]"
-
 # The placer counts halos, blockages and pin area as used, which puts its
 # own utilization near 64%, so the target density sits just above that. The
 # cells then spread evenly over S, C1, C2, VW, VE and the pocket.
@@ -328,7 +197,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $mode_pins
 puts "cells moved off the macros: [move_off_macros]"
-foreach flop [concat $port_registers $store_buffers] {
+foreach flop $port_registers {
   $flop setPlacementStatus PLACED
 }
 
