@@ -664,3 +664,28 @@ check.
        markers
      - 8.3911e5 (sign-off's figure)
      - ``thirty_second_run.rst``
+   * - thirty-third run: coefficient-store inputs buffered at placement and
+       spread register leaves split into groups (trial commit
+       ``1ba8423``, reverted by ``bf5ee6a``), not adopted
+     - sign-off
+     - +0.124 (sign-off)
+     - met
+     - -0.086 (sign-off)
+     - 1 at the global route
+     - sign-off FAIL: hold (22 endpoints into ACC_2e), 2 shorts and an LVS
+       short at store pin edges, 16 slew and 20 capacitance misses (none
+       at a store pin); clock slew met; our clock check 2.747 ns and
+       0.528 ns, passed
+     - 8.387e5 (sign-off's figure)
+     - ``thirty_third_run.rst``
+   * - thirty-fourth run: the leaf split alone on the adopted placement
+       (``flow/cts.tcl`` of ``1ba8423``), not adopted
+     - global route (stopped)
+     - -3.74
+     - -14.58
+     - -1.27
+     - 0
+     - not routed; a weak gate left on a long net after the removal of a
+       rebuffer chain, 280 more clock nets than the adopted tree
+     -
+     - ``thirty_fourth_run.rst``
