@@ -1,6 +1,69 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 delivers both revisions as they stand at commit ``b93c0cc``:
+revision A from the thirty-second run, made with the flow of commit
+``8cc0b47`` (``runs/thirty_second_run.rst``), and revision B built from
+that run's final database by the I/O ECO of ``eco/``. The release run was
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of ``b93c0cc``
+with ``build/`` empty and an empty ``HOME``: it built both revisions from
+the RTL (synthesis to GDS, then B's ECO), ran ``signoff run --release`` on
+both levels and our own checks of both, in 1 hour 27 minutes on this
+machine's 15 cores beside other runs. The layout that it built is the
+thirty-second run's byte for byte: the global route's guides, the ECO's
+database, the final DEF and netlist and revision B's final DEF are
+identical to that run's.
+
+**Neither revision is signed off.** The release run gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release result
+   * - ``mirbat_scl`` (revision A)
+     - SIGNOFF FAIL: 28 checks passed; clocks and electrical failed; lock,
+       frozen, rebuilt and levels not applicable
+   * - ``mirbat_scl_b`` (revision B)
+     - SIGNOFF FAIL: 29 checks passed (frozen among them); clocks and
+       electrical failed; lock, rebuilt and levels not applicable
+
+``lock`` is not applicable in a clone of the repository alone, which
+holds the locked limits in ``signoff/mirbat_scl.limits.toml`` but not the
+specification's copy to compare them with.
+
+Since release 1.0, routing, LVS and antennas pass at both levels: no
+short, LVS clean, no net over an antenna ratio. Setup and hold are met at
+every corner in both modes (+0.216 ns and +0.058 ns at both levels), DRC
+is clean, and our clock check passes (clk 2.739 ns of insertion and
+0.385 ns of skew, against 2.989 ns and 0.698 ns in release 1.0). Our own
+checks of B all pass; of A, all but the channel check.
+
+What does not pass, each in ``signoff/pending`` with its figure and
+cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - revision B
+   * - electrical at the slow corner
+     - 24 slew and 9 capacitance violations; 12 of the slew misses at the
+       coefficient stores' data pins (worst ``A_DIN[6]`` of CS_H,
+       2.847 ns against 0.595 ns)
+     - A's
+   * - clock slew at typical
+     - 204.19 ps at six ``u_config`` registers (150 ps)
+     - A's, tree frozen
+   * - own channel check
+     - Metal2 in VW needs 72.6% of its tracks in some gcell rows (70%)
+     - not applicable
+
+
 Release 1.0
 -----------
 

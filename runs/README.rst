@@ -689,3 +689,14 @@ check.
        rebuffer chain, 280 more clock nets than the adopted tree
      -
      - ``thirty_fourth_run.rst``
+   * - release 1.1: ``make signoff SIGNOFF_ARGS=--release`` from a clean
+       checkout of ``b93c0cc`` (the thirty-second run's flow)
+     - sign-off, both levels
+     - +0.216 (sign-off)
+     - met
+     - +0.058 (sign-off)
+     - 0
+     - the thirty-second run's layout byte for byte; release bars: SIGNOFF
+       FAIL at both levels on clock slew and electrical alone
+     - 8.3524e5 (sign-off's figure)
+     - ``thirty_second_run.rst``

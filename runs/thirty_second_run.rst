@@ -132,3 +132,29 @@ B's figures: setup +0.216 ns and hold +0.058 ns as A's, cell area
 (``tile_tlast``), and ``tile_tready`` +0.175 ns setup and +0.691 ns hold
 (``build/revb/tile.rpt``), the same as on the thirty-first run; A's clock
 slew and 24 slew and 9 capacitance misses.
+
+The thirty-second run's flow from a clean checkout: release 1.1
+----------------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran in a fresh clone of
+``b93c0cc`` (the flow of ``8cc0b47``) with ``build/`` empty and an empty
+``HOME``, from 20:06 to 21:33 UTC, beside the thirty-third to thirty-fifth
+runs on the same 15 cores. It built revision A from the RTL to the GDS
+(20:53), revision B by its ECO (21:00), ran ``signoff run --release`` on
+both levels and our own checks of both. The global route's guides, the
+ECO's database, the final DEF and netlist and revision B's final DEF are
+byte for byte the thirty-second run's, so the run by hand above and
+``make`` give the same layout.
+
+.. code-block:: text
+
+   SIGNOFF FAIL mirbat_scl (not signed off): 28 passed; failed: clocks, electrical; not applicable: lock, frozen, rebuilt, levels
+   SIGNOFF FAIL mirbat_scl_b (not signed off): 29 passed; failed: clocks, electrical; not applicable: lock, rebuilt, levels
+   own checks of revision A: failed
+   own checks of revision B: passed
+
+The release bars fail every open item: the clock slew and electrical
+items of ``signoff/pending``, with the figures above. The record check
+passed all 16 items against ``runs/signoff.csv``. Of our own checks of A,
+only the channel check failed (VW's Metal2 at 72.6%). This is release
+1.1 (``doc/release_notes.rst``).
