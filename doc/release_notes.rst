@@ -52,9 +52,9 @@ cause:
      - revision A
      - revision B
    * - electrical at the slow corner
-     - 24 slew and 9 capacitance violations; 12 of the slew misses at the
-       coefficient stores' data pins (worst ``A_DIN[6]`` of CS_H,
-       2.847 ns against 0.595 ns)
+     - 24 slew and 9 capacitance violations; 15 of the slew misses at
+       SRAM pins, 9 of them the coefficient stores' data pins (worst
+       ``A_DIN[6]`` of CS_H, 2.847 ns against 0.595 ns)
      - A's
    * - clock slew at typical
      - 204.19 ps at six ``u_config`` registers (150 ps)

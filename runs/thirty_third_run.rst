@@ -1,9 +1,9 @@
 Thirty-third run: the coefficient stores' inputs buffered at placement, leaf buffers amid their sinks (not adopted)
 ===================================================================================================================
 
-Half of the thirty-first and thirty-second runs' slew misses at sign-off
-were coefficient-store pins: 12 of 24, worst CS_H's ``A_DIN[6]`` at
-2.847 ns against 0.595 ns. Read on the thirty-first run's final
+Of the thirty-first and thirty-second runs' 24 slew misses at sign-off's
+slow corner, 15 were SRAM pins and 9 of those coefficient-store data
+pins, worst CS_H's ``A_DIN[6]`` at 2.847 ns against 0.595 ns. Read on the thirty-first run's final
 database (``openroad`` with the database's own wires):
 
 * The write port at the pocket's mouth (x 791 to 916 um, between CS_H's
