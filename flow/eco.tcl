@@ -43,6 +43,48 @@ global_route -start_incremental -grid_origin [route_grid_origin]
 set mode_pins [get_ports {test_mode scan_en}]
 unset_case_analysis $mode_pins
 repair_design -slew_margin 5 -cap_margin 5
+
+# Clock leaves over their slew bars on the extracted wires. Leaf
+# balancing puts a sg13g2_buf_4 beside the leaf's driver where the sinks
+# lie far apart, and on such leaves it drove six u_config registers at
+# 0.342 ns at the slow corner (204 ps at typical, against sign-off's
+# 150 ps) and four line buffers' clock pins at up to 0.694 ns (against
+# the macros' 0.595 ns) in the thirty-second run. The driver of each leaf
+# with a register sink over 0.22 ns or an SRAM clock pin over 0.45 ns at
+# the slow corner becomes a sg13g2_buf_8: on the thirty-second run's
+# extracted wires that took those sinks to 0.188 ns and 0.413 ns and
+# their clocks about 0.2 ns earlier. The leaves are all read before any
+# buffer changes. In the thirty-sixth run the rule resized 6 leaf
+# buffers; sign-off's clock slew check passed, and our skew check gave
+# 0.536 ns against 0.385 ns before (bar 0.6 ns). The resized buffers'
+# nets are routed again below like any changed cell's, and the
+# incremental route gave one of them (clk_balance_2_3_net13852) guides
+# of 1,822 um against 799 um (runs/thirty_sixth_run.rst).
+proc clock_sink_over {pin} {
+  set slew [get_property $pin slew_max]
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isBlock] || [$inst getMaster] in $::sram_masters} {
+    return [expr {$slew > 0.45}]
+  }
+  return [expr {$slew > 0.22}]
+}
+set slow_leaves {}
+foreach clock_pin [concat [all_registers -clock_pins] [get_pins -quiet *.u_macro/A_CLK]] {
+  if {![clock_sink_over $clock_pin]} {
+    continue
+  }
+  set driver [[sta::sta_to_db_net [get_nets -of_objects $clock_pin]] getFirstOutput]
+  if {$driver ne "NULL" && [$driver getInst] ni $slow_leaves
+      && [[[$driver getInst] getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+    lappend slow_leaves [$driver getInst]
+  }
+}
+foreach buffer $slow_leaves {
+  set old_master [[$buffer getMaster] getName]
+  replace_cell [get_cells [$buffer getName]] sg13g2_buf_8
+  puts "clock ECO: [$buffer getName] from $old_master to sg13g2_buf_8"
+}
+puts "clock ECO: [llength $slow_leaves] leaf buffers resized"
 set_case_analysis 0 $mode_pins
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning
 # The hold margin trades hold misses against routing. On the same routed
