@@ -216,4 +216,6 @@ extraction (``runs/third_signoff.rst``); the band trees reached 2.924 ns with
 clock's root net 1.79 mm round (``runs/ninth_signoff.rst``,
 ``scripts/clock_tree.tcl``), and 2.726 ns with 0.370 ns in the
 thirtieth (2.724 ns in the thirty-first), whose clock nets are routed
-alone first (``runs/thirtieth_run.rst``).
+alone first (``runs/thirtieth_run.rst``); 2.702 ns with 0.536 ns in the
+thirty-sixth, whose ECO makes the slowest leaves' buffers stronger
+(``runs/thirty_sixth_run.rst``).

@@ -5,10 +5,10 @@ Each row is a run that decided something; its record is the file named.
 Figures are at the slow corner (setup) and at both corners (hold), with
 placement estimates unless the row says otherwise. Cell area is the
 standard cells' area. The pictures ``layout.png`` (the routed layout of
-the thirty-second run, from ``build/final/mirbat_scl.odb``) and
+the thirty-sixth run, from ``build/final/mirbat_scl.odb``) and
 ``placement.png`` (the placement after the clock tree, from
 ``build/cts/mirbat_scl.odb``, the ninth run's, which the thirtieth to
-thirty-second runs share) are made by ``flow/layout_picture.py`` with
+thirty-second and thirty-sixth runs share) are made by ``flow/layout_picture.py`` with
 ``make layout-picture``, and each names its generator in its caption.
 They show the SRAMs with their short names, the die, revision B's band
 and the standard cells as a density map: each square of three rows takes
@@ -23,9 +23,9 @@ port, channel, fill and write-data registers to the line buffers'
 and TB_1 to the ``tile_tdata`` ports. Both are drawn as their routed
 wires, or in the placement as straight lines from each driver to its
 loads. The power grid is not drawn. ``layout_b.png`` is revision B built
-by its ECO on the thirty-second run's database
-(``build/revb/final/mirbat_scl.odb``, ``runs/thirty_second_run.rst``),
-drawn the same way. ``signoff.csv`` holds the thirty-second run's main
+by its ECO on the thirty-sixth run's database
+(``build/revb/final/mirbat_scl.odb``, ``runs/thirty_sixth_run.rst``),
+drawn the same way. ``signoff.csv`` holds the thirty-sixth run's main
 figures for both revisions, written by ``signoff run ... --record`` on
 each level in that run's trial checkout (``make signoff
 SIGNOFF_ARGS=--record`` passes the same flag), for sign-off's record
@@ -700,3 +700,62 @@ check.
        FAIL at both levels on clock slew and electrical alone
      - 8.3524e5 (sign-off's figure)
      - ``thirty_second_run.rst``
+   * - thirty-fifth run: buffers by ECO at the SRAM pins and beside the
+       drivers of the nets over their limits, and the slow clock leaves'
+       buffers made sg13g2_buf_8, on the thirty-second run's route; not
+       adopted
+     - sign-off
+     - -0.540 (sign-off)
+     - -1.27 (final stage)
+     - +0.053 (sign-off)
+     - 0
+     - clock slew met; 18 slew and 7 capacitance misses (2 SRAM pins);
+       ``place9172`` 814.6 fF after the ECO's reroute; size, equivalence
+       and gate-level simulation failed on a build without the synthesis
+     - 8.3497e5 (sign-off's figure)
+     - ``thirty_fifth_run.rst``
+   * - thirty-sixth run: the slow clock leaves' buffers made sg13g2_buf_8
+       by the ECO (commit ``3dc5d3e``), on the thirty-second run's route,
+       adopted
+     - sign-off
+     - +0.252 (sign-off)
+     - met
+     - +0.060 (sign-off)
+     - 0
+     - sign-off: no short, LVS clean, DRC clean, no antenna net, clock
+       slew met, 20 slew and 10 capacitance misses; our clock check
+       2.702 ns and 0.536 ns, passed
+     - 8.3465e5 (sign-off's figure)
+     - ``thirty_sixth_run.rst``
+   * - revision B on the thirty-sixth run's database
+     - sign-off
+     - +0.252 (sign-off)
+     - met
+     - +0.060 (sign-off)
+     - 0
+     - sign-off: no short, LVS clean, no antenna net (5 diodes on B's 5
+       nets over the ratio), clock slew met, frozen 8 of 8; own checks
+       passed
+     - 8.3851e5 (sign-off's figure)
+     - ``thirty_sixth_run.rst``
+   * - thirty-seventh run: the thirty-sixth with buffers by ECO at the
+       SRAM pins over their limit; not adopted
+     - sign-off
+     - -0.017 (sign-off)
+     - -0.21 (final stage)
+     - +0.057 (sign-off)
+     - 0
+     - 11 slew and 7 capacitance misses; clock slew 164.29 ps (5 pins)
+     - 8.3479e5 (sign-off's figure)
+     - ``thirty_sixth_run.rst``
+   * - thirty-eighth run: the marker net's neighbours routed again in the
+       antenna rounds, on the thirty-sixth run's ECO database; stopped
+     - final stage
+     - met
+     - 0
+     - met
+     - 0
+     - 36 nets routed again in rounds 2 and 3; the router's report still
+       named the same short
+     -
+     - ``thirty_sixth_run.rst``
