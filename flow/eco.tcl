@@ -44,65 +44,6 @@ set mode_pins [get_ports {test_mode scan_en}]
 unset_case_analysis $mode_pins
 repair_design -slew_margin 5 -cap_margin 5
 
-# Repair judges its buffering on its own estimates, whose Steiner trees
-# cross the macros, and after it the extracted wires still left 35 slew
-# and 31 capacitance violations in the thirty-first run's ECO, from which
-# sign-off kept 24 and 9: long nets round a macro with a weak driver
-# (u_config.g_matrix_gate[1].u_gate.enable, an o21ai_1 driving 520 um) or
-# a buffer on the far side of an SRAM from its pin (place11656, 274 um
-# from CS_H's A_DIN[6] across the store). Each signal net still over a
-# limit on the extracted wires gets a buffer: beside the SRAM pin that is
-# over, on the macro's pin side, for that pin alone, and otherwise a
-# strong one beside the net's driver for all its loads
-# (runs/thirty_fourth_run.rst).
-proc electrical_violators {report} {
-  report_check_types -max_slew -max_capacitance -violators > $report
-  set channel [open $report]
-  set pins {}
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line all name] && $name ni $pins} {
-      lappend pins $name
-    }
-  }
-  close $channel
-  return $pins
-}
-proc find_iterm {name} {
-  set block [ord::get_db_block]
-  set slash [string last / $name]
-  set inst_name [string range $name 0 [expr {$slash - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "electrical ECO: no instance for $name"
-  }
-  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL"} {
-    error "electrical ECO: no pin for $name"
-  }
-  return $iterm
-}
-# The SRAM masters read as CORE while the global route is loaded
-proc is_sram {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master isBlock] || $master in $::sram_masters}]
-}
-# Where a buffer for a pin goes: beside a cell's pin, or just off an
-# SRAM's pin edge for a macro pin
-proc buffer_spot {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  set inst [$iterm getInst]
-  if {![is_sram $inst]} {
-    lassign [$inst getLocation] x y
-  } elseif {[$inst getOrient] eq "R0"} {
-    set y [expr {[[$inst getBBox] yMin] - [ord::microns_to_dbu 2.0]}]
-  } else {
-    set y [expr {[[$inst getBBox] yMax] + [ord::microns_to_dbu 2.0]}]
-  }
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
 # Clock leaves over their slew bars on the extracted wires. Leaf
 # balancing puts a sg13g2_buf_4 beside the leaf's driver where the sinks
 # lie far apart, and on such leaves it drove six u_config registers at
@@ -112,25 +53,21 @@ proc buffer_spot {iterm} {
 # with a register sink over 0.22 ns or an SRAM clock pin over 0.45 ns at
 # the slow corner becomes a sg13g2_buf_8: on the thirty-second run's
 # extracted wires that took those sinks to 0.188 ns and 0.413 ns and
-# their clocks about 0.2 ns earlier, within our skew bar
-# (runs/thirty_fifth_run.rst). The leaves are read after the nets for
-# the buffers below and before anything changes: read the other way round
-# (the leaves first), the report of the nets left out the SRAM data pins
-# that it names otherwise, and once a cell is replaced here the wires of
-# the extraction no longer stand for all nets.
+# their clocks about 0.2 ns earlier. The leaves are all read before any
+# buffer changes. In the thirty-sixth run the rule resized 6 leaf
+# buffers; sign-off's clock slew check passed, and our skew check gave
+# 0.536 ns against 0.385 ns before (bar 0.6 ns). The resized buffers'
+# nets are routed again below like any changed cell's, and the
+# incremental route gave one of them (clk_balance_2_3_net13852) guides
+# of 1,822 um against 799 um (runs/thirty_sixth_run.rst).
 proc clock_sink_over {pin} {
   set slew [get_property $pin slew_max]
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getInst] getMaster] in $::sram_masters} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isBlock] || [$inst getMaster] in $::sram_masters} {
     return [expr {$slew > 0.45}]
   }
   return [expr {$slew > 0.22}]
 }
-set pin_buffers 0
-set violators [lmap name [electrical_violators $reports/violators.rpt] {
-  set iterm [find_iterm $name]
-  list $name $iterm [$iterm getNet]
-}]
 set slow_leaves {}
 foreach clock_pin [concat [all_registers -clock_pins] [get_pins -quiet *.u_macro/A_CLK]] {
   if {![clock_sink_over $clock_pin]} {
@@ -142,22 +79,6 @@ foreach clock_pin [concat [all_registers -clock_pins] [get_pins -quiet *.u_macro
     lappend slow_leaves [$driver getInst]
   }
 }
-
-# Each SRAM input pin over its limit gets a buffer of its own
-foreach entry $violators {
-  lassign $entry name iterm net
-  if {![$iterm isInputSignal] || ![is_sram [$iterm getInst]] || $net eq "NULL" || [$net isSpecial]
-      || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
-    continue
-  }
-  set buffer eco_pin_$pin_buffers
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
-    -load_pins [get_pins $name] -location [buffer_spot $iterm] \
-    -buffer_name $buffer -net_name ${buffer}_net
-  incr pin_buffers
-  puts "electrical ECO: $name on [$net getName]: $buffer at the pin"
-}
-puts "electrical ECO: $pin_buffers buffers at SRAM pins"
 foreach buffer $slow_leaves {
   set old_master [[$buffer getMaster] getName]
   replace_cell [get_cells [$buffer getName]] sg13g2_buf_8
