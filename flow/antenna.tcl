@@ -61,54 +61,8 @@ proc marker_nets {report} {
   return $names
 }
 
-# The boxes of a marker report, in database units
-proc marker_boxes {report} {
-  set boxes {}
-  if {![file exists $report]} {
-    return $boxes
-  }
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-    lappend boxes [list [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
-  }
-  return $boxes
-}
-
-# The signal nets with a guide within reach of one of the boxes
-proc nets_near {boxes reach} {
-  set near {}
-  if {![llength $boxes]} {
-    return $near
-  }
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set hit 0
-      foreach marker $boxes {
-        lassign $marker x1 y1 x2 y2
-        if {[$box xMin] < $x2 + $reach && [$box xMax] > $x1 - $reach
-            && [$box yMin] < $y2 + $reach && [$box yMax] > $y1 - $reach} {
-          set hit 1
-          break
-        }
-      }
-      if {$hit} {
-        lappend near $net
-        break
-      }
-    }
-  }
-  return $near
-}
-
 remove_fillers
 set round 0
-set routed_again {}
 set markers $build/eco/drc.rpt
 while {$round < 3} {
   set over [check_antennas -report_file $reports/antenna_round$round.rpt]
@@ -116,23 +70,6 @@ while {$round < 3} {
   if {!$over && ![llength $rerouted]} {
     break
   }
-  # A net that a round routed again and that is still in a marker remade
-  # its wire from the same guides: in the thirty-sixth run the short of
-  # u_fetch.line_base[25] over CS_H came back in each of three rounds
-  # (runs/thirty_sixth_run.rst). Its neighbours, the nets with a guide
-  # within a gcell of the marker, are routed again with it, so that the
-  # router has the room round the marker to itself.
-  set repeated [lmap net $rerouted {expr {$net in $routed_again ? $net : [continue]}}]
-  if {[llength $repeated]} {
-    set neighbours [nets_near [marker_boxes $markers] [ord::microns_to_dbu 7.2]]
-    puts "antenna round [expr {$round + 1}]: [llength $repeated] nets in a marker again; [llength $neighbours] nets near the markers routed again with them"
-    foreach net $neighbours {
-      if {$net ni $rerouted} {
-        lappend rerouted $net
-      }
-    }
-  }
-  lappend routed_again {*}$rerouted
   incr round
   if {$over} {
     repair_antennas sg13g2_antennanp -ratio_margin 20
@@ -143,7 +80,7 @@ while {$round < 3} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "antenna round $round: nets routed again for the last route's markers: [llength $rerouted] [lmap net [lrange $rerouted 0 9] {$net getName}]"
+  puts "antenna round $round: nets in the last route's markers routed again: [llength $rerouted] [lmap net $rerouted {$net getName}]"
   puts "antenna round $round: pin-edge via guides: [pin_edge_via_guides] nets changed"
   clear_congested_guides
   set markers $reports/drc.rpt
