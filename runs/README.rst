@@ -702,8 +702,8 @@ check.
      - ``thirty_second_run.rst``
    * - thirty-fifth run: buffers by ECO at the SRAM pins and beside the
        drivers of the nets over their limits, and the slow clock leaves'
-       buffers made sg13g2_buf_8, on the thirty-second run's route; not
-       adopted
+       buffers made sg13g2_buf_8, on the thirty-second run's route (trial
+       commit ``ea91c86``, reverted by ``9cc1fbb``), not adopted
      - sign-off
      - -0.540 (sign-off)
      - -1.27 (final stage)
@@ -739,7 +739,8 @@ check.
      - 8.3851e5 (sign-off's figure)
      - ``thirty_sixth_run.rst``
    * - thirty-seventh run: the thirty-sixth with buffers by ECO at the
-       SRAM pins over their limit; not adopted
+       SRAM pins over their limit (trial commit ``4c1e208``, reverted by
+       ``8cc8402``), not adopted
      - sign-off
      - -0.017 (sign-off)
      - -0.21 (final stage)
@@ -749,7 +750,8 @@ check.
      - 8.3479e5 (sign-off's figure)
      - ``thirty_sixth_run.rst``
    * - thirty-eighth run: the marker net's neighbours routed again in the
-       antenna rounds, on the thirty-sixth run's ECO database; stopped
+       antenna rounds, on the thirty-sixth run's ECO database (trial
+       commit ``5513c18``, reverted by ``829953c``), stopped
      - final stage
      - met
      - 0

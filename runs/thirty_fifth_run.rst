@@ -78,4 +78,6 @@ Reading: buffers at the SRAM pins, and the clock leaf resize, do what
 they are for; the buffers beside the drivers make the worst nets worse,
 because every net that the ECO touches is routed again by the
 incremental route, which goes round what the full route left. The next
-run (``runs/thirty_sixth_run.rst``) takes the clock resize alone.
+run (``runs/thirty_sixth_run.rst``) takes the clock resize alone. The
+flow of this run is trial commit ``ea91c86`` (the last of the three
+starts), reverted by ``9cc1fbb``.

@@ -160,7 +160,8 @@ buffers beside drivers, from the same database.
 The SRAM pin buffers take the SRAM misses from 15 to 2, but every net
 that the ECO touches is routed again by the incremental route, which goes
 round what the full route left: ``place9188``'s net came out longer
-again, and the path through it missed setup. The clock step's resized
+again, and the path through it missed setup. Its flow is trial commit
+``4c1e208``, reverted by ``8cc8402``. The clock step's resized
 buffers are routed again the same way: the other u_config leaf's net,
 ``clk_balance_2_3_net13852``, got guides of 1,735 to 1,822 um against
 799 um in the thirty-fifth to thirty-seventh runs, and in the
@@ -179,4 +180,5 @@ marker again, also routed again every signal net with a guide within
 (the marker net and 35 neighbours); the router's report after the third
 round still named the same short, 3 markers. It was stopped after its
 final stage, when the thirty-sixth run's sign-off passed routing and LVS;
-the change is not in the flow.
+the change is trial commit ``5513c18``, reverted by ``829953c``, and not
+in the flow.
