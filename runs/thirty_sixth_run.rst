@@ -182,3 +182,16 @@ round still named the same short, 3 markers. It was stopped after its
 final stage, when the thirty-sixth run's sign-off passed routing and LVS;
 the change is trial commit ``5513c18``, reverted by ``829953c``, and not
 in the flow.
+
+The head's flow from a clean checkout
+-------------------------------------
+
+``make signoff`` ran in a fresh clone of ``2760cd0`` (the flow of
+``3dc5d3e``) with ``build/`` empty and an empty ``HOME``, from 23:02 UTC,
+beside other work. It built revision A from the RTL to the GDS by 23:50
+and revision B by its ECO by 00:02. The global route's guides, the
+detailed route's, ECO's, antenna stage's and final databases, the final
+DEF and netlist, and revision B's final DEF and netlist are byte for
+byte the thirty-sixth run's. Its sign-off of A had passed every check it had reached, electrical left
+failure, when it was stopped at 00:25 UTC to land this record; it gave no
+verdict, and the head's flow has no release run yet.
