@@ -192,6 +192,7 @@ beside other work. It built revision A from the RTL to the GDS by 23:50
 and revision B by its ECO by 00:02. The global route's guides, the
 detailed route's, ECO's, antenna stage's and final databases, the final
 DEF and netlist, and revision B's final DEF and netlist are byte for
-byte the thirty-sixth run's. Its sign-off of A had passed every check it had reached, electrical left
-failure, when it was stopped at 00:25 UTC to land this record; it gave no
-verdict, and the head's flow has no release run yet.
+byte the thirty-sixth run's. Its sign-off had reported 25 checks passed,
+electrical open and no failure when it was stopped at 00:25 UTC to land
+this record; it gave no verdict, and the head's flow has no release run
+yet.
