@@ -134,15 +134,24 @@ $(DROUTE): $(BUILD)/droute/inputs.sha
 	@grep -i 'net violations' $(@D)/antenna.rpt || true
 
 # The ECO stage extracts the routed design in a session of its own, since
-# extraction drops the router's patches from the database in memory
+# extraction drops the router's patches from the database in memory. It
+# runs two rounds: the first from the detailed route into eco1/, the
+# second on the first's extracted wires into eco/, since the nets that a
+# round changes are timed without wires until they are extracted again
+# (runs/fortieth_run.rst).
 $(BUILD)/eco/inputs.sha: $(DROUTE) FORCE
 	$(call hash_inputs,,$(COMMON) flow/sram_routing.tcl flow/extract.tcl flow/eco.tcl $(SDC) $(DROUTE))
 
 $(ECO): $(BUILD)/eco/inputs.sha
-	@echo "eco: $(OPENROAD) flow/extract.tcl flow/eco.tcl"
-	@EXTRACT_STAGE=droute $(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || { tail -30 $(@D)/extract.log; exit 1; }
-	$(call run_openroad,eco)
-	@cat $(@D)/before.rpt | head -4
+	@mkdir -p $(BUILD)/eco1
+	@echo "eco: $(OPENROAD) flow/extract.tcl flow/eco.tcl, two rounds"
+	@EXTRACT_STAGE=droute $(OPENROAD) flow/extract.tcl > $(BUILD)/eco1/extract.log 2>&1 || { tail -30 $(BUILD)/eco1/extract.log; exit 1; }
+	@ECO_SOURCE=droute ECO_STAGE=eco1 $(OPENROAD) flow/eco.tcl > $(BUILD)/eco1/eco.log 2>&1 || { tail -30 $(BUILD)/eco1/eco.log; exit 1; }
+	@head -4 $(BUILD)/eco1/before.rpt
+	@grep -E 'DRT-0199|Number of violations' $(BUILD)/eco1/eco.log | tail -1
+	@EXTRACT_STAGE=eco1 $(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || { tail -30 $(@D)/extract.log; exit 1; }
+	@ECO_SOURCE=eco1 ECO_STAGE=eco $(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+	@head -4 $(@D)/before.rpt
 	@grep -E 'DRT-0199|Number of violations' $(@D)/eco.log | tail -1
 
 $(BUILD)/antenna/inputs.sha: $(ECO) FORCE
@@ -259,7 +268,7 @@ ci-flow: scan-stitch check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan_stitch \
-	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/eco $(BUILD)/antenna $(BUILD)/final $(BUILD)/synth-units $(BUILD)/views \
+	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/eco1 $(BUILD)/eco $(BUILD)/antenna $(BUILD)/final $(BUILD)/synth-units $(BUILD)/views \
 	  $(BUILD)/revb
 
 include flow/views.mk

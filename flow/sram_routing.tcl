@@ -314,11 +314,16 @@ proc guide_extent {guides} {
 }
 
 # A list of guides extended to every pin of the net, or an empty list
-# when a pin lies more than one gcell from them. A resized cell's pins
+# when a pin lies more than eight gcells from them. A resized cell's pins
 # shift by a few um and often into the next gcell; such a pin gets guides
-# on Metal1 to Metal3 over the three by three gcells round it.
+# on Metal1 to Metal3 over the three by three gcells round it. A cell that
+# detailed placement moved further (in the thirty-seventh run's ECO,
+# resized gates 11 to 34 um from their old pins) gets a bridge as well:
+# Metal3 along its gcell row and Metal2 along the column of the nearest
+# old guide, with via guides at the corner and up to that guide's layer.
 proc guides_to_pins {net guides} {
   set gcell [ord::microns_to_dbu 7.2]
+  set reach [expr {8 * $gcell}]
   set points {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
@@ -329,25 +334,33 @@ proc guides_to_pins {net guides} {
     lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   set tech [ord::get_db_tech]
+  set layers {}
+  foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    lappend layers [$tech findLayer $name]
+  }
   set patches {}
   foreach point $points {
     lassign $point x y
     set inside 0
-    set near 0
+    set nearest {}
+    set distance -1
     foreach entry $guides {
       lassign $entry layer via_layer x1 y1 x2 y2
       if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
         set inside 1
         break
       }
-      if {$x >= $x1 - $gcell && $x <= $x2 + $gcell && $y >= $y1 - $gcell && $y <= $y2 + $gcell} {
-        set near 1
+      set dx [expr {max($x1 - $x, 0, $x - $x2)}]
+      set dy [expr {max($y1 - $y, 0, $y - $y2)}]
+      if {$distance < 0 || $dx + $dy < $distance} {
+        set distance [expr {$dx + $dy}]
+        set nearest [list $layer [expr {min(max($x, $x1), $x2)}] [expr {min(max($y, $y1), $y2)}]]
       }
     }
     if {$inside} {
       continue
     }
-    if {!$near} {
+    if {$distance < 0 || $distance > $reach} {
       return {}
     }
     set gx [expr {$x / $gcell * $gcell}]
@@ -355,6 +368,30 @@ proc guides_to_pins {net guides} {
     foreach {name via to_term} {Metal1 Metal2 1 Metal2 Metal3 0 Metal3 Metal3 0} {
       lappend patches [list [$tech findLayer $name] [$tech findLayer $via] [expr {$gx - $gcell}] [expr {$gy - $gcell}] \
         [expr {$gx + 2 * $gcell}] [expr {$gy + 2 * $gcell}] $to_term 0]
+    }
+    if {$distance <= $gcell} {
+      continue
+    }
+    # The bridge to the nearest old guide
+    lassign $nearest layer qx qy
+    set qx [expr {min(max($qx, 0), [[[ord::get_db_block] getDieArea] xMax] - 1)}]
+    set hx [expr {$qx / $gcell * $gcell}]
+    set hy [expr {$::gcell_origin_y + ($qy - $::gcell_origin_y) / $gcell * $gcell}]
+    set metal2 [lindex $layers 1]
+    set metal3 [lindex $layers 2]
+    lappend patches [list $metal3 $metal3 [expr {min($gx, $hx)}] $gy [expr {max($gx, $hx) + $gcell}] [expr {$gy + $gcell}] 0 0]
+    lappend patches [list $metal2 $metal3 $hx $gy [expr {$hx + $gcell}] [expr {$gy + $gcell}] 0 0]
+    lappend patches [list $metal2 $metal2 $hx [expr {min($gy, $hy)}] [expr {$hx + $gcell}] [expr {max($gy, $hy) + $gcell}] 0 0]
+    set top [lsearch $layers $layer]
+    if {$top == 0} {
+      lappend patches [list [lindex $layers 0] $metal2 $hx $hy [expr {$hx + $gcell}] [expr {$hy + $gcell}] 0 0]
+    }
+    for {set level 1} {$level < $top} {incr level} {
+      lappend patches [list [lindex $layers $level] [lindex $layers [expr {$level + 1}]] \
+        $hx $hy [expr {$hx + $gcell}] [expr {$hy + $gcell}] 0 0]
+    }
+    if {$top > 1} {
+      lappend patches [list $layer $layer $hx $hy [expr {$hx + $gcell}] [expr {$hy + $gcell}] 0 0]
     }
   }
   return [concat $guides $patches]
