@@ -5,10 +5,10 @@ Each row is a run that decided something; its record is the file named.
 Figures are at the slow corner (setup) and at both corners (hold), with
 placement estimates unless the row says otherwise. Cell area is the
 standard cells' area. The pictures ``layout.png`` (the routed layout of
-the thirty-sixth run, from ``build/final/mirbat_scl.odb``) and
+the fortieth run, from ``build/final/mirbat_scl.odb``) and
 ``placement.png`` (the placement after the clock tree, from
 ``build/cts/mirbat_scl.odb``, the ninth run's, which the thirtieth to
-thirty-second and thirty-sixth runs share) are made by ``flow/layout_picture.py`` with
+thirty-second, thirty-sixth and fortieth runs share) are made by ``flow/layout_picture.py`` with
 ``make layout-picture``, and each names its generator in its caption.
 They show the SRAMs with their short names, the die, revision B's band
 and the standard cells as a density map: each square of three rows takes
@@ -23,9 +23,9 @@ port, channel, fill and write-data registers to the line buffers'
 and TB_1 to the ``tile_tdata`` ports. Both are drawn as their routed
 wires, or in the placement as straight lines from each driver to its
 loads. The power grid is not drawn. ``layout_b.png`` is revision B built
-by its ECO on the thirty-sixth run's database
-(``build/revb/final/mirbat_scl.odb``, ``runs/thirty_sixth_run.rst``),
-drawn the same way. ``signoff.csv`` holds the thirty-sixth run's main
+by its ECO on the fortieth run's database
+(``build/revb/final/mirbat_scl.odb``, ``runs/fortieth_run.rst``),
+drawn the same way. ``signoff.csv`` holds the fortieth run's main
 figures for both revisions, written by ``signoff run ... --record`` on
 each level in that run's trial checkout (``make signoff
 SIGNOFF_ARGS=--record`` passes the same flag), for sign-off's record
@@ -761,3 +761,39 @@ check.
        named the same short
      -
      - ``thirty_sixth_run.rst``
+   * - thirty-ninth run: electrical repair by ECO on the extracted wires
+       and guides bridged to moved pins, one round, on the thirty-sixth
+       run's route (not committed; ``runs/fortieth_run.rst``), stopped
+     - final stage
+     - -0.04 (final stage)
+     - -0.04 (final stage)
+     - -0.11 (final stage)
+     - 0
+     - six buffers not put in (load pins not found by their database
+       names); 12 slew and 6 capacitance violators at the final stage
+     -
+     - ``fortieth_run.rst``
+   * - fortieth run: the same in two ECO rounds, drivers and loads named
+       from the timer (commit ``55f984a``), on the thirty-sixth run's
+       route, adopted
+     - sign-off
+     - +0.212 (sign-off)
+     - met
+     - +0.067 (sign-off)
+     - 0
+     - sign-off: no slew, capacitance or fanout miss, no short, LVS
+       clean, DRC clean, no antenna net, clock slew met; our clock check
+       2.698 ns and 0.531 ns, passed
+     - 8.3547e5 (sign-off's figure)
+     - ``fortieth_run.rst``
+   * - revision B on the fortieth run's database
+     - sign-off
+     - +0.212 (sign-off)
+     - met
+     - +0.067 (sign-off)
+     - 0
+     - SIGNOFF PASS (30 checks passed): no slew, capacitance or fanout
+       miss, no short, LVS clean, DRC clean, no antenna net (8 diodes on
+       8 nets over the ratio), clock slew met, frozen 8 of 8
+     - 8.3935e5 (sign-off's figure)
+     - ``fortieth_run.rst``
