@@ -18,11 +18,6 @@ set_global_routing_layer_adjustment Metal2 0.30
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.05
-# VW's south end (rows 22 to 32, y 160.8 to 240.0 um), beside CS_V, CS_H
-# and TB_0: Metal2 there carried 189 to 196 nets a gcell row against our
-# channel check's 189, while Metal4 carried 204 to 210 of its 243
-# (trial): one track of each gcell's Metal2 more is kept back there
-set_global_routing_region_adjustment {789.28 160.8 919.12 240.0} -layer Metal2 -adjustment 0.40
 
 # The SRAM masters read as CORE while the router runs, with Metal4 covers
 # of our own and the gcell grid of flow/sram_routing.tcl.
