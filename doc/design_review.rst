@@ -146,6 +146,10 @@ the testbench runs in ``tb/README.rst``; unit tests live under
        Metal4 stays below 87% (``runs/first_signoff.rst``); on the second,
        Metal2 peaks 77.8% and 74.4%, Metal4 82.2% and 72.2%
        (``runs/second_signoff.rst``; the third run kept those routes).
+       The global route that the thirtieth to fortieth runs share peaks
+       at 72.6% on VW's Metal2 against the check's 70%, so the check
+       still fails; the item is in ``signoff/pending``
+       (``runs/twelfth_run.rst`` holds the one attempt to mend it).
    * - R13
      - The band kept for revision B had no cells or straps, but the router
        would still fill its Metal3 and Metal5 tracks.
@@ -218,4 +222,5 @@ clock's root net 1.79 mm round (``runs/ninth_signoff.rst``,
 thirtieth (2.724 ns in the thirty-first), whose clock nets are routed
 alone first (``runs/thirtieth_run.rst``); 2.702 ns with 0.536 ns in the
 thirty-sixth, whose ECO makes the slowest leaves' buffers stronger
-(``runs/thirty_sixth_run.rst``).
+(``runs/thirty_sixth_run.rst``), and 2.698 ns with 0.531 ns in the
+fortieth (``runs/fortieth_run.rst``).

@@ -797,3 +797,14 @@ check.
        8 nets over the ratio), clock slew met, frozen 8 of 8
      - 8.3935e5 (sign-off's figure)
      - ``fortieth_run.rst``
+   * - forty-first run: Metal2 kept back at VW's south end for the
+       channel check (trial commit ``4559184``, reverted by ``f93d306``),
+       on the fortieth run's tree, stopped
+     - global route
+     -
+     -
+     -
+     - 548
+     - not routed
+     -
+     - ``forty_first_run.rst``
