@@ -1,6 +1,71 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 delivers both revisions as they stand at commit ``d551630``:
+revision A from the fortieth run, made with the flow of commit
+``55f984a`` (``runs/fortieth_run.rst``), and revision B built from that
+run's final database by the I/O ECO of ``eco/``. The release run was
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of ``d551630``
+with ``build/`` empty and an empty ``HOME``: it built both revisions from
+the RTL (synthesis to GDS with two ECO rounds, then B's ECO), ran
+``signoff run --release`` on both levels and our own checks of both, from
+02:55 to 04:33 UTC (1 hour 38 minutes) on this machine's 15 cores beside
+other runs. The layout that it built is the fortieth run's byte for
+byte: the global route's guides, the ECO's database, the final DEF and
+netlist and revision B's final DEF and netlist are identical to that
+run's.
+
+**Both revisions are signed off by the signoff command.** The release
+run gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release result
+   * - ``mirbat_scl`` (revision A)
+     - SIGNOFF PASS: 30 checks passed; lock, frozen, rebuilt and levels
+       not applicable
+   * - ``mirbat_scl_b`` (revision B)
+     - SIGNOFF PASS: 31 checks passed (frozen among them); lock, rebuilt
+       and levels not applicable
+
+``lock`` is not applicable in a clone of the repository alone, which
+holds the locked limits in ``signoff/mirbat_scl.limits.toml`` but not the
+specification's copy to compare them with. Sign-off's notes say what it
+left out: the kit's extra DRC rules were not run, since this is a
+release of over 10,000 cells, and density was not checked; the SRAMs are
+black boxes to DRC and LVS; equivalence with the netlist and the RTL was
+compared with ``scan_en`` at 0.
+
+Since release 1.1, the clock slew and electrical checks pass at both
+levels: no pin is over a slew, capacitance or fanout limit at any corner
+in either mode (the nearest, ``place10686/X`` at 299.8 fF against
+300 fF), and clock pin slew at typical is 126.25 ps against 150 ps. Setup
+and hold are met at every corner in both modes (+0.212 ns and +0.067 ns
+at both levels), routing, DRC and LVS are clean, no net breaks an
+antenna rule, and our clock check passes (clk 2.698 ns of insertion and
+0.531 ns of skew).
+
+Our own checks of B all pass. Of A's, all pass but the channel check,
+which is in ``signoff/pending`` with its figure, cause and two attempts,
+so ``make signoff`` itself ended with a failure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - revision B
+   * - own channel check
+     - Metal2 in VW needs 72.6% of its tracks in some gcell rows (70%);
+       sign-off's routing, DRC and LVS checks pass on this route
+     - not applicable
+
+
 Release 1.1
 -----------
 

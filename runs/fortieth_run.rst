@@ -185,3 +185,26 @@ the run changed nothing. It was stopped at 02:55 UTC, early in A's
 sign-off, since the committed
 ``runs/signoff.csv`` then held the thirty-sixth run's figures, which
 sign-off's record check compares within 2%.
+
+Release 1.2's run
+-----------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran in a fresh clone of
+``d551630`` (this record's first commit, with ``runs/signoff.csv`` from
+this run) with ``build/`` empty and an empty ``HOME``, from 02:55 to
+04:33 UTC beside other work. The global route's guides, the ECO's
+database, the final DEF and netlist and revision B's final DEF and
+netlist are again byte for byte this run's. Stage outputs were written
+at: global route 03:02, detailed route 03:25, ECO rounds 03:36 and
+03:40, antenna 03:51, revision B 04:00.
+
+.. code-block:: text
+
+   == verdicts
+   SIGNOFF PASS mirbat_scl: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   SIGNOFF PASS mirbat_scl_b: 31 passed; not applicable: lock, rebuilt, levels
+   own checks of revision A: failed
+   own checks of revision B: passed
+
+The one own check that failed is the channel check (``own checks failed:
+channel-routing``), which ``signoff/pending`` lists.
