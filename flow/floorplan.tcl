@@ -137,15 +137,6 @@ foreach x [list [expr {$west_x + $macro_width}] [expr {$middle_x + $macro_width}
   }
 }
 
-# VW's south end, beside CS_V, CS_H and TB_0 (y 160.8 to 240.0 um), where
-# our channel check found Metal2 and Metal4 both nearly full, with 59 to
-# 87 of each gcell row's nets on Metal2 reaching a pin in the row (trial):
-# a soft blockage keeps the placer's cells out of it
-set blockage [odb::dbBlockage_create $block \
-  [ord::microns_to_dbu [expr {$west_x + $macro_width}]] [ord::microns_to_dbu 160.8] \
-  [ord::microns_to_dbu [expr {$west_x + $macro_width + $channel_width}]] [ord::microns_to_dbu 240.0]]
-$blockage setSoft
-
 # The pocket between the coefficient stores opens only to the east, into
 # VW, so a cell placed deep inside it reaches S or C2 through that mouth
 # by a detour of up to 1.6 mm. Global routing overflowed there and across
