@@ -149,7 +149,8 @@ the testbench runs in ``tb/README.rst``; unit tests live under
        The global route that the thirtieth to fortieth runs share peaks
        at 72.6% on VW's Metal2 against the check's 70%, so the check
        still fails; the item is in ``signoff/pending``
-       (``runs/twelfth_run.rst`` holds the one attempt to mend it).
+       with the three attempts to mend it (``runs/twelfth_run.rst``,
+       ``runs/forty_first_run.rst``, ``runs/forty_second_run.rst``).
    * - R13
      - The band kept for revision B had no cells or straps, but the router
        would still fill its Metal3 and Metal5 tracks.

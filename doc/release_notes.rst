@@ -51,7 +51,8 @@ antenna rule, and our clock check passes (clk 2.698 ns of insertion and
 0.531 ns of skew).
 
 Our own checks of B all pass. Of A's, all pass but the channel check,
-which is in ``signoff/pending`` with its figure, cause and two attempts,
+which is in ``signoff/pending`` with its figure, cause and the attempts
+recorded,
 so ``make signoff`` itself ended with a failure:
 
 .. list-table::

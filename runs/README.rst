@@ -808,3 +808,14 @@ check.
      - not routed
      -
      - ``forty_first_run.rst``
+   * - forty-second run: a soft placement blockage over VW's south end
+       for the channel check (trial commit ``635bf52``, reverted by
+       ``500f0cf``), from the floorplan on, stopped
+     - global route
+     - met (global route)
+     - 0
+     - -0.19 (global route)
+     - 1
+     - not routed; channel check VW Metal2 77.0%, worse
+     -
+     - ``forty_second_run.rst``
