@@ -212,7 +212,12 @@ SPEF.
 Each model is written in an OpenROAD session that has only its own corner
 loaded. With several corners loaded, ``write_timing_model`` gives every
 model the slow corner's clock-to-output delays, and the fast model would
-then hide hold misses at the top.
+then hide hold misses at the top. ``make views`` and ``make views-b`` end
+with ``check-models``: ``scripts/timing_models.py`` reads the three models
+and fails unless each holds the same tables and every output and clock
+tree delay table is larger at slow than at typical, and at typical than at
+fast, entry by entry (on the fortieth run's views, 210 tables each for A
+and B, with fast at most 0.456 of slow).
 
 The SDC of each mode is the revision's own constraints, read on its final
 database with the slow and fast SPEF and written out again by OpenROAD. The

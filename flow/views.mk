@@ -9,12 +9,12 @@ VIEW_MODES   := func scan_shift
 REVB_FINAL ?= $(BUILD)/revb/final
 REVB_SDC   ?= eco/mirbat_scl.revb.sdc
 
-.PHONY: views views-b pin-tables pin-tables-b check-pins check-pins-b
+.PHONY: views views-b pin-tables pin-tables-b check-pins check-pins-b check-models check-models-b
 
 # The rules of one revision. Arguments: the suffix of its targets, its
 # final folder, its SDC, its view folder and its pin table in doc/.
 define view_rules
-views$(1): $(addprefix $(4)/$(DESIGN).,gds lef v pg.v $(VIEW_MODES:%=%.sdc) $(VIEW_CORNERS:%=%.spef) $(VIEW_CORNERS:%=%.lib) pins.csv) check-pins$(1)
+views$(1): $(addprefix $(4)/$(DESIGN).,gds lef v pg.v $(VIEW_MODES:%=%.sdc) $(VIEW_CORNERS:%=%.spef) $(VIEW_CORNERS:%=%.lib) pins.csv) check-pins$(1) check-models$(1)
 
 $(4)/$(DESIGN).gds: $(2)/$(DESIGN).gds
 	@mkdir -p $$(@D)
@@ -46,6 +46,13 @@ $(VIEW_CORNERS:%=$(4)/$(DESIGN).%.lib): $(4)/$(DESIGN).%.lib: $(4)/inputs.%.sha
 	@echo "timing model $$*: $$(OPENROAD) flow/timing_model.tcl"
 	@VIEW_CORNER=$$* VIEW_DB=$(2)/$(DESIGN).odb VIEW_DIR=$(4) \
 	  $$(OPENROAD) flow/timing_model.tcl > $(4)/timing_model.$$*.log 2>&1 || { tail -30 $(4)/timing_model.$$*.log; exit 1; }
+
+# The three models must differ by corner: slow > typical > fast on every
+# output and clock tree delay table (scripts/timing_models.py)
+check-models$(1): $(VIEW_CORNERS:%=$(4)/$(DESIGN).%.lib)
+	@python3 scripts/timing_models.py $$^ > $(4)/timing_models.log 2>&1 \
+	  || { tail -22 $(4)/timing_models.log; echo "check-models$(1): the models of $(4) are not ordered by corner"; exit 1; }
+	@cat $(4)/timing_models.log
 
 # Pin order, as a CSV view and as the table that doc/integration.rst
 # includes. The table names its database by its place in a default build.
