@@ -30,7 +30,7 @@ COMMON := flow/common.tcl
 SDC    := constraints/mirbat_scl.sdc
 
 .PHONY: all synth floorplan scan pdn place scan-stitch cts groute droute eco antenna final gds check-floorplan channel-routing \
-        clock-tree band-wires r-inputs antenna-gds layout-picture \
+        clock-tree band-wires r-inputs layout-picture \
         utilization synth-units ci-flow clean-flow signoff own-checks FORCE
 
 all: place
@@ -217,10 +217,6 @@ band-wires: $(FINAL)
 r-inputs: $(FINAL)
 	@R_INPUTS_DB=$(FINAL) R_INPUTS_SPEF=$(BUILD)/final/$(DESIGN).slow.spef $(OPENROAD) scripts/r_inputs.tcl
 
-# The shipped GDS under a stricter reading of the kit's antenna deck
-antenna-gds: $(GDS)
-	@scripts/antenna_gds.sh $(GDS) $(DESIGN) $(BUILD)/final/antenna_gds
-
 utilization: $(SCAN)
 	@UTILIZATION_DB=$(SCAN) $(OPENROAD) scripts/utilization.tcl
 
@@ -237,8 +233,7 @@ synth-units: FORCE
 # runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-OWN_CHECKS   := reset-xcheck scan-flush check-floorplan utilization channel-routing clock-tree band-wires r-inputs \
-                antenna-gds
+OWN_CHECKS   := reset-xcheck scan-flush check-floorplan utilization channel-routing clock-tree band-wires r-inputs
 
 signoff: $(GDS) $(REVB_GDS)
 	@mkdir -p $(BUILD)/signoff

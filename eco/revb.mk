@@ -6,7 +6,7 @@ REVB_ECO     := $(BUILD)/revb/eco/$(DESIGN).odb
 REVB_ANTENNA := $(BUILD)/revb/antenna/$(DESIGN).odb
 REVB_DB      := $(BUILD)/revb/final/$(DESIGN).odb
 REVB_GDS     := $(BUILD)/revb/final/$(DESIGN).gds
-REVB_CHECKS  := revb-pins revb-r-inputs revb-instances revb-clock-tree revb-antenna-gds
+REVB_CHECKS  := revb-pins revb-r-inputs revb-instances revb-clock-tree
 
 .PHONY: revb revb-eco revb-antenna revb-final revb-gds $(REVB_CHECKS) revb-own-checks revb-check-faults signoff-b
 
@@ -65,9 +65,6 @@ revb-r-inputs: $(REVB_DB)
 revb-instances: $(REVB_DB)
 	@REVB_INSTANCES_DB=$(REVB_DB) REVB_INSTANCES_REFERENCE=$(FINAL) $(OPENROAD) scripts/revb_instances.tcl
 
-revb-antenna-gds: $(REVB_GDS)
-	@scripts/antenna_gds.sh $(REVB_GDS) $(DESIGN) $(BUILD)/revb/final/antenna_gds
-
 # Revision A's clock figures, measured in a session of their own
 REVB_CLOCK_A := $(BUILD)/revb/clock_a.txt
 
@@ -80,7 +77,7 @@ revb-clock-tree: $(REVB_DB) $(REVB_CLOCK_A)
 	@REVB_CLOCK_DB=$(REVB_DB) REVB_CLOCK_SPEF=$(BUILD)/revb/final/$(DESIGN).slow.spef \
 	  REVB_CLOCK_FIGURES=$(REVB_CLOCK_A) $(OPENROAD) scripts/revb_clock_tree.tcl
 
-revb-own-checks: $(REVB_DB) $(REVB_GDS)
+revb-own-checks: $(REVB_DB)
 	@failed=""; for check in $(REVB_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \

@@ -819,3 +819,14 @@ check.
      - not routed; channel check VW Metal2 77.0%, worse
      -
      - ``forty_second_run.rst``
+   * - the timing model check on the fortieth run's views of A and B
+       (``scripts/timing_models.py``, ``6ef6c8d``)
+     - views
+     - +0.212 (sign-off, unchanged)
+     - 0
+     - +0.067 (sign-off, unchanged)
+     - 0
+     - models ordered slow > typical > fast (210 delay tables each);
+       failed on the slow model given as the fast one
+     - 8.3547e5 (unchanged)
+     - ``timing_models.rst``

@@ -1,24 +1,10 @@
 #!/usr/bin/env python3
-"""Check that a revision's three Liberty timing models differ by corner.
+"""Usage: timing_models.py SLOW.lib TYPICAL.lib FAST.lib"""
 
-Usage: timing_models.py SLOW.lib TYPICAL.lib FAST.lib
-
-write_timing_model gives every model the slow corner's delays when several
-corners are loaded in one session, and a fast model with slow
-clock-to-output delays hides hold misses at the top. flow/timing_model.tcl
-therefore writes each corner in a session of its own; this check reads the
-three models it wrote and fails unless:
-
-* the three hold the same pins, arcs and tables;
-* every delay table (cell_rise, cell_fall) of an output arc (rising_edge)
-  and of the clock tree paths (max_clock_tree_path, min_clock_tree_path)
-  is larger at slow than at typical and larger at typical than at fast,
-  entry by entry.
-
-Constraint tables (setup, hold) and transitions are compared for
-presence only: hold constraints need not order by corner.
-A line that the reader does not take fails the check.
-"""
+# write_timing_model gives every model the slow corner's delays when several
+# corners are loaded in one session, and a fast model with slow delays hides
+# hold misses at the top. Constraint tables need not order by corner, so only
+# output and clock tree delays are compared.
 
 import re
 import sys

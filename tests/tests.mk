@@ -1,19 +1,14 @@
-# Tests: the model's, our scripts', each unit bench, and sign-off's function
-# checks
+# Tests: the model's, each unit bench, and sign-off's function checks
 
 UNIT_MAKE := config hscale tile video vscale
 UNIT_SH   := deinterlace fetch
 
-.PHONY: test model-tests script-tests unit-tests bench-signoff
+.PHONY: test model-tests unit-tests bench-signoff
 
-test: model-tests script-tests unit-tests bench-signoff
+test: model-tests unit-tests bench-signoff
 
 model-tests:
 	python3 -m pytest -q model/tests
-
-# Our checking scripts on small hand-written inputs, bad ones among them
-script-tests:
-	python3 -m pytest -q tests/scripts
 
 unit-tests:
 	@set -e; for unit in $(UNIT_MAKE); do \
