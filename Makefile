@@ -177,7 +177,10 @@ KIT_GDS  = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
            $(foreach size,1024x64 512x64 64x64,$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_$(size)_c2_bm_bist.gds)
 KIT_MAP  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-$(GDS): $(FINAL) flow/gds.py
+$(BUILD)/final/gds.sha: $(FINAL) FORCE
+	$(call hash_inputs,,flow/gds.py $(BUILD)/final/$(DESIGN).def)
+
+$(GDS): $(BUILD)/final/gds.sha
 	@echo "gds: klayout -zz -r flow/gds.py"
 	@klayout -zz -r flow/gds.py -rd top=$(DESIGN) -rd def_file=$(BUILD)/final/$(DESIGN).def \
 	  -rd gds_file=$@.partial -rd map_file=$(KIT_MAP) -rd lef_files="$(KIT_LEFS)" \

@@ -47,7 +47,10 @@ $(REVB_DB): $(BUILD)/revb/final/inputs.sha
 	@head -4 $(@D)/timing.rpt
 
 # GDS streamed by KLayout from B's final DEF, as for revision A
-$(REVB_GDS): $(REVB_DB) flow/gds.py
+$(BUILD)/revb/final/gds.sha: $(REVB_DB) FORCE
+	$(call hash_inputs,,flow/gds.py $(BUILD)/revb/final/$(DESIGN).def)
+
+$(REVB_GDS): $(BUILD)/revb/final/gds.sha
 	@echo "revb gds: klayout -zz -r flow/gds.py"
 	@klayout -zz -r flow/gds.py -rd top=$(DESIGN) -rd def_file=$(BUILD)/revb/final/$(DESIGN).def \
 	  -rd gds_file=$@.partial -rd map_file=$(KIT_MAP) -rd lef_files="$(KIT_LEFS)" \
