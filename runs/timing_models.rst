@@ -35,3 +35,11 @@ For example, ``tile_tvalid``'s clock-to-output at the smallest load reads
 2.820 ns in the slow model, 1.776 ns in the typical one and 1.151 ns in
 the fast one. The check compares only output and clock tree delays:
 setup and hold constraints need not order by corner.
+
+``make views views-b`` was then run at ``6d51406`` in a fresh clone on a
+copy of release 1.2's build (``make signoff`` from a clean checkout of
+``d551630``, which builds no views). No stage of the flow ran again. It
+built both revisions' views in 2 minutes 37 seconds and ended with the
+model check, which passed for A and B with the figures above. The
+Liberty, LEF, netlists, SDC and pin tables equal the fortieth run's
+byte for byte, and the SPEF differ only in their date line.
