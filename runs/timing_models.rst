@@ -38,8 +38,11 @@ setup and hold constraints need not order by corner.
 
 ``make views views-b`` was then run at ``6d51406`` in a fresh clone on a
 copy of release 1.2's build (``make signoff`` from a clean checkout of
-``d551630``, which builds no views). No stage of the flow ran again. It
-built both revisions' views in 2 minutes 37 seconds and ended with the
+``d551630``, which builds no views). No OpenROAD stage ran again, but both GDS were
+streamed again, since their rule then went by the date of the fresh
+clone's ``flow/gds.py``; the next commit makes it go by content, and a
+second ``make views views-b`` there, after touching ``flow/gds.py``,
+ran nothing. It built both revisions' views in 2 minutes 37 seconds and ended with the
 model check, which passed for A and B with the figures above. The
 Liberty, LEF, netlists, SDC and pin tables equal the fortieth run's
 byte for byte, and the SPEF differ only in their date line.
