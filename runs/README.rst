@@ -830,3 +830,14 @@ check.
        failed on the slow model given as the fast one
      - 8.3547e5 (unchanged)
      - ``timing_models.rst``
+   * - probe of the nets in VW's south end on the fortieth run's global
+       route (no run)
+     - global route
+     -
+     -
+     -
+     - 0
+     - not routed; 361 nets in the peak row, 188 of them driven by
+       buffers
+     -
+     - ``vw_south_end_nets.rst``
