@@ -161,6 +161,17 @@ set_max_delay $video_period -ignore_clock_latency -from [get_cells u_rst_sync_vi
 # Video reset level, synchronized
 set_false_path -hold -from [get_cells u_rst_sync_video.sync_out*] -to [get_pins $fifo.u_video_running_sync.sync_meta*/D]
 
+# Video reset level into clk, for the joint FIFO reset
+set_max_delay $video_period -ignore_clock_latency -from [get_cells u_rst_sync_video.sync_out*] -to [get_pins u_joint_sync.sync_meta*/D]
+# Video reset level for the joint FIFO reset, synchronized
+set_false_path -hold -from [get_cells u_rst_sync_video.sync_out*] -to [get_pins u_joint_sync.sync_meta*/D]
+
+# Joint FIFO reset into vid_clk. It asserts the video pointers' reset
+# synchronizer asynchronously and is released through it.
+set_max_delay $core_period -ignore_clock_latency -from [get_cells fifo_joint_q_n*] -to [get_cells u_rst_sync_fifo_video.sync_*]
+# Joint FIFO reset, released through the video side's synchronizer
+set_false_path -hold -from [get_cells fifo_joint_q_n*] -to [get_cells u_rst_sync_fifo_video.sync_*]
+
 # Overflow flag into clk
 set_max_delay $video_period -ignore_clock_latency -from [get_cells $fifo.overflow_flag*] -to [get_pins $fifo.u_overflow_sync.sync_meta*/D]
 # Overflow flag, synchronized

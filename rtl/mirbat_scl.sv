@@ -77,8 +77,31 @@ module mirbat_scl #(
     .rst_out_n (video_rst_n)
   );
 
-  // The FIFO pointers are reset only while both resets are low together
-  assign fifo_joint_rst_in_n = rst_n | vid_rst_n;
+  // Joint FIFO reset
+  // The pointers are reset only when both domains are in reset. Both levels
+  // are sampled in clk through synchronizers and the decision is registered,
+  // so the pulse is whole clk cycles long and reaches both pointer
+  // synchronizers, or is not made at all. An OR of the two pins would give a
+  // runt when one reset rises as the other falls.
+  logic core_held_n;
+  logic video_held_n;
+  logic fifo_joint_q_n;
+
+  scl_sync #(
+    .WIDTH (2)
+  ) u_joint_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     ({core_rst_n, video_rst_n}),
+    .q     ({core_held_n, video_held_n})
+  );
+
+  always_ff @(posedge clk) begin
+    fifo_joint_q_n <= core_held_n | video_held_n;
+  end
+
+  // In test mode the pins drive the pointer resets, as the other resets
+  assign fifo_joint_rst_in_n = test_mode ? (rst_n | vid_rst_n) : fifo_joint_q_n;
 
   scl_reset_sync u_rst_sync_fifo_core (
     .clk       (clk),

@@ -160,7 +160,9 @@ module scl_deinterlace (
   logic        source_last;
 
   assign take         = pacing || (seq_pix_valid && line_live);
-  assign source_valid = take && pass_on;
+  // The paced last pass still has pacing set in the abort cycle, so the
+  // abort gates the request too.
+  assign source_valid = take && pass_on && !seq_abort;
   assign source_last  = x == LAST_X;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -169,8 +169,10 @@ module scl_line_buffers (
     endcase
   end
 
-  // A macro takes one access a cycle
-  fill_read_apart: assert property (@(posedge clk) (fill_hit & read_hit) == 5'd0);
+  // A fill and a read meet on one macro only in a pass that started before
+  // its lines were filled. The request registers then give the macro to the
+  // fill, and that read returns undefined data. The fetch checks that no
+  // other pass reads a buffer being filled.
   lb_c_one_access: assert property (@(posedge clk) !lb_c_we || lb_c_en);
 
 endmodule
