@@ -81,4 +81,10 @@ reason = "FIFO words, read only once the synchronized write pointer covers them"
 scheme = "reset"
 from = ["rst_n", "vid_rst_n"]
 modes = ["func"]
-reason = "raw resets reach only the reset synchronizers, directly and through the joint FIFO reset"
+reason = "raw resets reach only the reset synchronizers of their own domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["fifo_joint_q_n_reg"]
+modes = ["func"]
+reason = "the FIFO pointers' joint reset, registered in clk, asserts the video pointer synchronizer and is released through it"
