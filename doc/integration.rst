@@ -69,9 +69,21 @@ Compositor
 Each field produces one tile of ``W`` by ``H`` pixels (see the
 specification's decimator sections), one AXI4-Stream packet per line.
 ``tile_tuser`` marks a tile's first beat. If ``tile_tready`` stays low long
-enough that both tile buffers are full when the next line finishes, the rest
-of that field's tile is dropped and ``stat_tile_drop`` is set. At ratio 1/2 a
-line needs 480 beats every 2,963 cycles.
+enough that both tile buffers are still full when the next line starts to
+leave the vertical decimator, at the start of the pass that completes it, the
+rest of that field's tile is dropped and ``stat_tile_drop`` is set.
+
+The compositor must be ready on at least 60% of the cycles of every field
+line period, that is 1,778 of any 2,963 consecutive cycles. At ratio 1/2 a
+line needs 480 beats every 2,963 cycles. It is complete in its tile buffer
+about 2,600 cycles after its pass starts, and its buffer must be free again
+when the pass two lines later starts, 5,926 cycles after that start. That
+leaves about 3,300 cycles for 480 beats, which the rule always covers. With
+ready on 60% of the other cycles the beats take 800 cycles, so a single low
+stretch of up to about 2,500 cycles never drops a line at ratio 1/2. A
+compositor that is ready on 60% of cycles only over longer blocks does drop
+lines: low for 3,608 of every 9,020 cycles, for example, exceeds that
+stretch.
 
 The tile pins are at the east end of the south edge in revision A and at
 its west end in revision B. The stream's behaviour is the same in both.

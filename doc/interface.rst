@@ -94,7 +94,12 @@ Video input
 -----------
 
 ``vid_data`` is sampled on every rising edge of ``vid_clk``. There is no
-handshake. While the video side is in reset, or while the core is in reset,
+handshake. A sample reaches the core, as a marker, pixel or packet word at
+the sequencer's outputs, at most four ``vid_clk`` cycles and five ``clk``
+cycles after the edge that samples it. The core counts lines as it sees
+them, so the times below that name a line or an SAV include this latency.
+The video side sees the release of ``rst_n`` within two ``clk`` cycles and
+three ``vid_clk`` cycles. While the video side is in reset, or while the core is in reset,
 samples are ignored; afterwards nothing is used until the next field start
 (the first SAV whose F differs from the previous SAV's). Packets and active
 pixels are as in the specification.
@@ -128,7 +133,10 @@ transferred exactly once for each cycle with both high. At most four bursts
 are outstanding: a fifth address is not presented until the first burst's
 last beat has been received.
 
-``axi_rready`` is low in reset and high at all other times. Beats are written
+``axi_rready`` is low in reset and high at all other times. It rises at
+the third ``clk`` edge after ``rst_n`` rises, one cycle after the reset
+synchronizer releases the core, which is fine because the fabric is reset
+with ``rst_n``. Beats are written
 to the line buffer in the order received; since every read uses ID 0 they
 return in request order. Bits 63:40 of ``axi_rdata`` are not used (they are
 zero in the field-store format). ``axi_rlast`` is not used for counting; the
@@ -155,7 +163,12 @@ Status
 ``stat_fifo_overflow``, ``stat_tile_drop``, ``stat_late_fetch``,
 ``stat_axi_error`` and ``stat_bad_packet`` are sticky and cleared only by
 ``rst_n``. Each is set within eight ``clk`` cycles of its cause (three
-``vid_clk`` and five ``clk`` cycles for the overflow).
+``vid_clk`` and five ``clk`` cycles for the overflow). For
+``stat_bad_packet`` the cause is the sample on ``vid_data`` that decides
+it (the CS, or the code that cuts the packet), plus the latency of the
+video input. ``stat_late_fetch`` is decided when a pass starts, one ``clk``
+cycle after the SAV of the line it runs with reaches the core (for the last
+pass of an F = 0 field, the SAV of the first blanking line).
 
 Where requests meet
 -------------------
@@ -172,8 +185,10 @@ Where requests meet
        pair; the write follows in a later cycle
    * - ``LB_P``, ``LB_T``
      - fill from AXI and read by a pass
-     - never on one macro: a fill waits until the last pass that reads the
-       buffer has ended
+     - never on one macro, except in a pass that started before its lines
+       were filled (``stat_late_fetch``): a fill waits until the last pass
+       that reads the buffer has ended. A read that meets a fill of that
+       macro in one cycle returns undefined data, and the fill is written
    * - accumulator word
      - read-modify-write of one output line by the two frame lines of a pass
      - both contributions are added before the single read-modify-write, so
@@ -226,6 +241,8 @@ whichever is longer, with both clocks running. While ``rst_n`` is low:
 ``axi_arvalid``, ``axi_rready`` and ``tile_tvalid`` are low, status is clear.
 While ``vid_rst_n`` alone is low, the core finishes nothing of the current
 field: it drops what is in flight and waits for the next field start, and
-sends no further line of the interrupted field. The first access that the
+sends no line of the interrupted field beyond those already complete in a
+tile buffer, which still go out. This holds also when the reset comes after
+the field's last pass, while its last lines are still on their way out. The first access that the
 block accepts after a reset is legal in the first cycle after the reset
 synchronizer has released (two clock edges after the pin rises).

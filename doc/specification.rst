@@ -49,7 +49,10 @@ synchronizer passes its pin straight through.
 
 Each reset must be held low for at least 32 cycles of ``clk`` and at least 16
 cycles of ``vid_clk``, whichever is longer (320 ns at the nominal clocks),
-with both clocks running. The derivation is in `Reset of one domain`_.
+with both clocks running. The FIFO pointers' joint reset needs both resets
+low together for at least one ``clk`` cycle; a shorter overlap resets the
+pointers of both domains or of neither. The derivation is in `Reset of one
+domain`_.
 After ``rst_n`` the core waits for a field start and for a committed
 configuration before it fetches or sends anything. After ``vid_rst_n`` the
 video side forwards nothing until the next field start.
@@ -72,11 +75,14 @@ line.
 Line index
   ``b`` counts SAV codes from the field start. The field start is the first
   SAV whose F differs from the F of the SAV before it; that line has
-  ``b = 0``. ``b`` saturates at 1,023. In 1080i the F bit changes at lines 1
+  ``b = 0``. After ``vid_rst_n`` the field start is found from SAVs sampled
+  after the release; an SAV sampled before it does not count as the previous
+  one. ``b`` saturates at 1,023. In 1080i the F bit changes at lines 1
   and 564, and active video starts 20 lines later in both fields, at
   ``b = 20``, so field line ``i`` (``i`` = 0 to 539) is the active line
   ``b = 20 + i``. The design takes the number of active lines from V and does
-  not depend on 540; the testbench uses shorter fields to save time (see
+  not depend on 540. A field without active lines is allowed. It may issue a
+  few fills, sends nothing, and the next field is processed normally; the testbench uses shorter fields to save time (see
   `Test streams`_).
 
 Frame lines
@@ -84,7 +90,10 @@ Frame lines
   with F = 1, field line ``i`` is frame line ``2i+1``.
 
 The video side does not count samples per line and accepts blanking lines of
-any length. Only active lines must have exactly 1,920 active samples.
+any length. Active lines must have exactly 1,920 active samples and keep the
+horizontal blanking of 1080i, 272 samples between EAV and the next SAV. With
+three or fewer, a pass would start before the previous one has left the
+deinterlacer's pipeline.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -110,17 +119,19 @@ the SAV of such a line:
      - DC words, payload in bits 7:0
    * - CS
      - bits 8:0 are the sum modulo 512 of bits 8:0 of DID, SDID, DC and every
-       UDW; bit 9 is the inverse of bit 8
+       UDW; a CS whose bit 9 is not the inverse of bit 8 is a bad checksum
 
 Bits 9:8 of DID, SDID, DC and UDW are the parity bits of ST 291 and are not
 checked, but they count in the checksum. A packet ends in the line in which it
-starts; one that is cut by a SAV or EAV code is dropped as bad.
+starts; one that is cut by a SAV or EAV code is dropped as bad. A packet cut
+by a video reset is dropped without setting ``stat_bad_packet``.
 
 Packet window
   A packet is taken only if its ADF lies in a line with V = 1 and
   ``b`` = 0 to 15 of the current field. The configuration is committed at the
   start of line ``b = 16`` (the commit line). Fetching for the field starts
-  once the commit has finished, in line 16 or 17, so that the first
+  once the commit has finished, in line 16 or 17 as the core sees the lines
+  (see the video input's latency in :doc:`interface`), so that the first
   previous-field lines are always fetched under the new settings. A packet
   outside the window, with a bad checksum, an unknown SDID, or a DC that is
   wrong for its type is dropped whole and sets ``stat_bad_packet``.
@@ -166,7 +177,8 @@ The packet types and their payloads (all multi-byte values little-endian):
      - 16 phases of eight bytes: the 64-bit coefficient word of that phase
 
 The field index is not configuration: it is kept apart, does not wait for the
-other types and is used for exactly one field. If no good field-index packet
+other types and is used for exactly one field. Every field uses one index,
+whether it is processed or not. If no good field-index packet
 arrives in a field's window, the index used is the last one used plus one,
 modulo 3. After ``rst_n`` no field is processed until a good field-index
 packet has arrived.
@@ -422,11 +434,13 @@ starting once the commit has finished:
 * F = 0: P0, T0, T1, P1, T2, P2, T3, and so on;
 * F = 1: P0, T0, P1, T1, P2, T2, and so on;
 
-up to field line 539 of each kind, and no further once the field's active
-video has ended. A fill waits until its buffer is free, which is when the last
+up to field line 539 of each kind. No fill starts once the first blanking
+line's SAV has reached the core. A fill that has started goes on issuing
+bursts until the next field start or a video reset, and an address already
+presented stays until taken. A fill waits until its buffer is free, which is when the last
 pass that reads the line it held has finished. Up to four bursts are
-outstanding. ``axi_rready`` is 1 whenever the core is out of reset, because
-the buffer being filled is never read.
+outstanding. ``axi_rready`` is 1 whenever the core is out of reset, and
+every beat is written as it arrives.
 
 ``stat_late_fetch`` is set when a pass starts before all lines that it reads
 have been filled; the pass still runs on what is in the buffers.
@@ -511,9 +525,15 @@ logic's own clock edge, and never makes a pointer jump while the other side
 reads it.
 
 * The FIFO pointers are reset only when both resets are low together (at power
-  up, for example). That joint reset, ``rst_n | vid_rst_n``, is synchronized
-  into each domain by its own ``scl_reset_sync``. Both domains are in reset
-  whenever it asserts, so nothing that reads a pointer is running.
+  up, for example). The two reset levels, as each domain's ``scl_reset_sync``
+  gives them, are sampled in ``clk`` through a two-flop synchronizer, and the
+  joint reset is registered there (``fifo_joint_q_n``). It is therefore whole
+  ``clk`` cycles long, and it asserts both pointer synchronizers
+  (``u_rst_sync_fifo_core`` and ``u_rst_sync_fifo_video``) together, or
+  neither. Both domains are in reset whenever it asserts, so nothing that
+  reads a pointer is running. When one reset is handed over to the other, the
+  overlap may be too short to be seen, and the two resets then act as two
+  resets of one domain, which leave the pointers consistent.
 * ``vid_rst_n`` alone: the video side stops writing at once and the write
   pointer holds. The core sees the reset within three ``clk`` cycles, reads
   and discards what is left in the FIFO (at most 16 words), abandons a partial
@@ -528,7 +548,10 @@ The minimum length follows from this: the far side needs up to three of its
 own cycles to see the reset, the FIFO needs up to 16 ``clk`` cycles, plus
 three for the pointer to cross, to drain, and ``rst_n`` must also be seen by
 the video side. Thirty-two ``clk`` cycles and 16 ``vid_clk`` cycles cover
-both cases with margin.
+both cases with margin. Each domain's reset level stays low for at least one
+of its own cycles after its pin rises, so two pins that are low together for
+one ``clk`` cycle give levels that overlap for at least two, and the joint
+reset's synchronizer samples both low at least once.
 
 
 Status
@@ -681,8 +704,8 @@ buffer, at most one a cycle.
 ``lb_rd_tasel`` and ``lb_rd_tbsel`` (which ``LB_T`` holds TA and TB) in cycle
 ``t`` gives ``lb_rd_p``, ``lb_rd_ta`` and ``lb_rd_tb`` in cycle ``t + 3``.
 ``lb_c_*`` is ``LB_C``'s own port with the same latency. The deinterlacer
-never reads a macro that the fetch is filling, and never reads and writes
-``LB_C`` in one cycle.
+never reads a macro that the fetch is filling, except in a late pass, and
+never reads and writes ``LB_C`` in one cycle.
 
 Passes (from ``scl_deinterlace``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
