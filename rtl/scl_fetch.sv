@@ -369,10 +369,13 @@ module scl_fetch (
       check_pass_m      <= 10'd0;
       check_bursts_open <= 3'd0;
     end else begin
-      if (di_pass_start) begin
+      // A pass whose start meets the abort never runs
+      if (seq_abort) begin
+        check_pass_open <= 1'b0;
+      end else if (di_pass_start) begin
         check_pass_open <= 1'b1;
         check_pass_m    <= di_pass_m;
-      end else if (di_pass_end || seq_abort) begin
+      end else if (di_pass_end) begin
         check_pass_open <= 1'b0;
       end
       if (late_fetch_event) begin
