@@ -144,6 +144,21 @@ module mirbat_scl_tb;
     .stalls_done (stalls_done)
   );
 
+  // Other reset plans: vid_rst_n during the paced last pass of each F = 0
+  // field, or one reset handing over to the other
+  localparam int PLAN_SPREAD    = 0;
+  localparam int PLAN_LAST_PASS = 1;
+  localparam int PLAN_HANDOVER  = 2;
+
+  int          late_wanted = 1;
+  int          reset_plan = PLAN_SPREAD;
+  int          reset_delay = 50;
+  int          reset_step = 0;
+  real         overlap_ns = 0.0;
+  real         clk_target = -1.0;
+  real         vid_target = -1.0;
+  bit          video_leads = 1'b0;
+
   // Run settings
   function automatic bit configure();
     string cases_root;
@@ -181,11 +196,38 @@ module mirbat_scl_tb;
         case_name  = "ratios";
       end
       "ready_high":        ready_percent = 100;
+      "late_fetch": begin
+        late_allowed = 1'b1;
+        slow_latency = 400;
+        slow_first   = 0;
+      end
+      "reset_last_pass":   begin
+        reset_kind = RESET_VIDEO;
+        reset_plan = PLAN_LAST_PASS;
+      end
+      "reset_handover":    begin
+        reset_kind = RESET_BOTH;
+        reset_plan = PLAN_HANDOVER;
+      end
       default: begin
         fail({"unknown test ", test_name});
         return 1'b0;
       end
     endcase
+
+    if ($value$plusargs("fabric_latency=%d", value)) slow_latency = value;
+    if ($value$plusargs("slow_field=%d", value)) slow_first = value;
+    slow_last = slow_first;
+    if ($value$plusargs("slow_last=%d", value)) slow_last = value;
+    void'($value$plusargs("slow_fill=%d", slow_fill));
+    void'($value$plusargs("late=%d", late_wanted));
+    void'($value$plusargs("reset_delay=%d", reset_delay));
+    void'($value$plusargs("reset_step=%d", reset_step));
+    if ($value$plusargs("overlap_cycles=%d", value)) overlap_ns = value * clk_period;
+    if ($value$plusargs("overlap_ps=%d", value)) overlap_ns += value / 1000.0;
+    if ($value$plusargs("clk_phase_ns=%f", period)) clk_target = period;
+    if ($value$plusargs("vid_phase_ns=%f", period)) vid_target = period;
+    video_leads = $test$plusargs("video_leads");
 
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("cases_dir=%s", cases_root));
@@ -229,6 +271,8 @@ module mirbat_scl_tb;
     real skew;
     bit  burst;
     int  field_start;
+    bit  handover;
+    bit  video_first;
   } reset_plan_t;
 
   reset_plan_t reset_plans[$];
@@ -297,7 +341,8 @@ module mirbat_scl_tb;
       skew = 0.0;
       if (reset_kind == RESET_BOTH && t == 1) skew = (1 + random_below(3)) * clk_period + 0.3;
       if (reset_kind == RESET_BOTH && t == 2) skew = -((1 + random_below(3)) * clk_period + 0.3);
-      reset_plans.push_back('{targets[t], positions[t], 0.05 + 0.9 * (random_below(1000) / 1000.0), skew, 1'b0, -1});
+      reset_plans.push_back('{targets[t], positions[t], 0.05 + 0.9 * (random_below(1000) / 1000.0), skew, 1'b0, -1,
+                              1'b0, 1'b0});
     end
 
     if (reset_kind == RESET_CORE) begin
@@ -314,6 +359,41 @@ module mirbat_scl_tb;
       delay = vid_period + (reset_plans[1].position + reset_plans[1].fraction) * clk_period + reset_length;
       reset_plans[1].index       = start - 10 - int'($floor(delay / vid_period));
       reset_plans[1].field_start = start;
+    end
+  endfunction
+
+  // vid_rst_n at reset_delay clk cycles after the EAV that ends the last
+  // active line of each processed F = 0 field that another field follows,
+  // plus reset_step for each further one
+  function automatic void plan_last_pass_resets();
+    int delay;
+    delay = reset_delay;
+    foreach (fields[f]) begin
+      int eav;
+      if (!fields[f].processed || fields[f].f || f + 1 >= fields.size()) continue;
+      eav = active_line_sav(f, fields[f].active_lines - 1) + 4 + ACTIVE_SAMPLES;
+      reset_plans.push_back('{eav, delay, 0.05 + 0.9 * (random_below(1000) / 1000.0), 0.0, 1'b0, -1, 1'b0, 1'b0});
+      delay += reset_step;
+    end
+    if (reset_plans.size() == 0) fail("the case has no processed F = 0 field before another field");
+  endfunction
+
+  // Hand-overs in the middle of the first and third processed fields, so
+  // that the second and fourth must arrive whole. rst_n leads in the first
+  // and vid_rst_n in the second, or the other way round with +video_leads.
+  function automatic void plan_handovers();
+    int processed[$];
+    foreach (fields[f]) if (fields[f].processed && fields[f].active_lines >= 4) processed.push_back(f);
+    if (processed.size() < 4) begin
+      fail("hand-over runs need four processed fields of four or more lines");
+      return;
+    end
+    for (int h = 0; h < 2; h++) begin
+      int field;
+      int target;
+      field  = processed[2 * h];
+      target = active_line_sav(field, fields[field].active_lines / 2) + 204 + random_below(1000);
+      reset_plans.push_back('{target, 0, 0.0, 0.0, 1'b0, -1, 1'b1, video_leads ^ (h == 1)});
     end
   endfunction
 
@@ -400,6 +480,76 @@ module mirbat_scl_tb;
     resets_done++;
   endtask
 
+  // Phase of a time after the last rising edge of clk and of vid_clk
+  function automatic real clk_phase_of(real time_ns);
+    return (time_ns - clk_half) - $floor((time_ns - clk_half) / clk_period) * clk_period;
+  endfunction
+
+  function automatic real vid_phase_of(real time_ns);
+    return (time_ns - vid_phase) - $floor((time_ns - vid_phase) / vid_period) * vid_period;
+  endfunction
+
+  // First time from earliest on at the wanted phases, within 0.1 ns of the
+  // vid_clk one; a phase below zero takes any time clear of the edges
+  function automatic real handover_time(real earliest);
+    real edge_time;
+    if (clk_target < 0.0) return clear_of_edges(earliest + (random_below(1000) / 1000.0) * clk_period);
+    edge_time = clk_half + $ceil((earliest - clk_half) / clk_period) * clk_period;
+    for (int n = 0; n < 5000; n++) begin
+      real candidate;
+      real distance;
+      candidate = edge_time + n * clk_period + clk_target;
+      if (vid_target < 0.0) return candidate;
+      distance = vid_phase_of(candidate) - vid_target;
+      if (distance < 0.0) distance = -distance;
+      if (distance > vid_period / 2.0) distance = vid_period - distance;
+      if (distance < 0.1) return candidate;
+    end
+    fail($sformatf("no time at clk phase %0.3f ns and vid_clk phase %0.3f ns", clk_target, vid_target));
+    return clear_of_edges(earliest);
+  endfunction
+
+  // One reset at the minimum length, then the other from overlap_ns before
+  // the first rises. The edges of the hand-over are not moved off the clocks.
+  task automatic apply_handover(reset_plan_t plan);
+    real now;
+    real handover;
+    real first_fall;
+    real second_fall;
+    real second_rise;
+
+    wait (video_index >= plan.index);
+    now         = $realtime;
+    handover    = handover_time(now + vid_period + reset_length);
+    first_fall  = clear_of_edges(handover - reset_length);
+    second_fall = handover - overlap_ns;
+    second_rise = clear_of_edges(second_fall + reset_length);
+
+    $display("[%0t] %s hands over to %s at sample %0d: clk phase %0.3f ns, vid_clk phase %0.3f ns, overlap %0.3f ns",
+             $time, reset_names[plan.video_first ? RESET_VIDEO : RESET_CORE],
+             reset_names[plan.video_first ? RESET_CORE : RESET_VIDEO],
+             video_index, clk_phase_of(handover), vid_phase_of(handover), overlap_ns);
+    fork
+      begin
+        #(first_fall - now);
+        if (plan.video_first) vid_rst_n = 1'b0;
+        else rst_n = 1'b0;
+        #(handover - first_fall);
+        if (plan.video_first) vid_rst_n = 1'b1;
+        else rst_n = 1'b1;
+      end
+      begin
+        #(second_fall - now);
+        if (plan.video_first) rst_n = 1'b0;
+        else vid_rst_n = 1'b0;
+        #(second_rise - second_fall);
+        if (plan.video_first) rst_n = 1'b1;
+        else vid_rst_n = 1'b1;
+      end
+    join
+    resets_done++;
+  endtask
+
   // Status is clear in reset and sticky out of it
   int drop_field = -1;
   int cycles_failing = 0;
@@ -434,7 +584,12 @@ module mirbat_scl_tb;
     logic [4:0] wanted;
     wanted = expect_status;
     case (test_name)
-      "reset_video", "reset_core", "reset_both": begin
+      "reset_video", "reset_core", "reset_both", "reset_last_pass", "reset_handover": begin
+        // Both pins low for a clk cycle or more must reset the pointers
+        if (reset_plan == PLAN_HANDOVER && overlap_ns >= clk_period && fifo_pointer_resets >= 0
+            && fifo_pointer_resets != resets_done)
+          fail($sformatf("%0d hand-overs with %0.3f ns of overlap gave %0d resets of the FIFO pointers",
+                         resets_done, overlap_ns, fifo_pointer_resets));
         if ((status & ~expect_status) != 5'd0)
           fail($sformatf("status set after resets:%s", status_names(status & ~expect_status)));
         return;
@@ -444,6 +599,32 @@ module mirbat_scl_tb;
         wanted[3] = 1'b1;
       end
       "tile_stall": wanted[1] = 1'b1;
+      "late_fetch": begin
+        int late;
+        int possible;
+        late     = 0;
+        possible = 0;
+        foreach (fields[f]) begin
+          string passes;
+          passes = "";
+          if (!fields[f].processed) continue;
+          for (int m = 0; m < fields[f].active_lines; m++) begin
+            int lateness;
+            lateness = pass_lateness(f, m);
+            if (lateness == 2) late++;
+            if (lateness >= 1) begin
+              possible++;
+              passes = {passes, $sformatf(" %0d", m)};
+            end
+          end
+          if (passes != "") $display("field %0d: passes%s started, or may have, before their lines were filled", f, passes);
+        end
+        $display("%0d passes late, %0d more that may have been", late, possible - late);
+        // A run meant to be late must be late, and must say so
+        if (late_wanted != 0 && possible == 0) fail($sformatf("no pass was late with a latency of %0d cycles", slow_latency));
+        if (late_wanted == 0 && possible != 0) fail($sformatf("%0d passes were late with a latency of %0d cycles", possible, slow_latency));
+        wanted[2] = late > 0 || late_wanted != 0 ? 1'b1 : (possible > 0 ? status[2] : expect_status[2]);
+      end
       "tile_stall_eighth": begin
         wanted[1] = status[1];
         foreach (fields[f])
@@ -485,7 +666,9 @@ module mirbat_scl_tb;
     vid_phase    = (random_below(1000) / 1000.0) * vid_period;
     reset_length = 32.0 * clk_period > 16.0 * vid_period ? 32.0 * clk_period : 16.0 * vid_period;
     burst_half   = 0.225 * clk_period;
-    if (reset_kind != 0) plan_resets();
+    if (reset_plan == PLAN_LAST_PASS) plan_last_pass_resets();
+    else if (reset_plan == PLAN_HANDOVER) plan_handovers();
+    else if (reset_kind != 0) plan_resets();
     if (stall_plan != 0) plan_stalls();
     if (error_count != 0) return;
 
@@ -524,7 +707,10 @@ module mirbat_scl_tb;
     repeat (16) @(posedge vid_clk);
     start <= 1'b1;
 
-    foreach (reset_plans[r]) apply_reset(reset_plans[r]);
+    foreach (reset_plans[r]) begin
+      if (reset_plans[r].handover) apply_handover(reset_plans[r]);
+      else apply_reset(reset_plans[r]);
+    end
 
     wait (video_done);
     for (int waited = 0; waited < 60000 && !complete; waited++) @(posedge clk);

@@ -54,6 +54,7 @@ module scl_tb_axi_slave (
   bit          fetched[int unsigned];
   int          commit_next;
   int          window_bursts;
+  int          fills_in_field;
 
   // Fill timing
   bit          fill_open;
@@ -84,12 +85,21 @@ module scl_tb_axi_slave (
     ar_waiting  = 1'b0;
     commit_next = 0;
     window_bursts = 0;
+    fills_in_field = 0;
     stretch     = 0;
     beat_count  = 0;
     edges_out_of_reset = 0;
     edges_since_reset  = 0;
     error_plan = '{2500, 9000, 17000, 26000, 40000};
   end
+
+  function automatic int latency();
+    int field;
+    field = commit_next - 1;
+    if (slow_first < 0 || field < slow_first || field > slow_last) return LATENCY;
+    if (slow_fill >= 0 && fills_in_field - 1 != slow_fill) return LATENCY;
+    return slow_latency;
+  endfunction
 
   function automatic logic [55:0] ar_payload();
     return {axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_arcache, axi_arprot};
@@ -127,12 +137,13 @@ module scl_tb_axi_slave (
         fail($sformatf("line %h fetched twice in one field", base));
       fetched[base] = 1'b1;
       order_cut     = 1'b0;
+      fills_in_field++;
     end
     order_known = 1'b1;
     order_base  = base;
     order_burst = number;
 
-    bursts.push_back('{address, quick_next ? cycle + 1 : cycle + LATENCY, 0});
+    bursts.push_back('{address, quick_next ? cycle + 1 : cycle + latency(), 0});
     window_bursts++;
     quick_next = 1'b0;
   endfunction
@@ -156,6 +167,7 @@ module scl_tb_axi_slave (
         fill_open = 1'b0;
       end
     end
+    if (bursts[0].beat == 63 && number == 14) fill_done[fill_key(commit_next - 1, base)] = video_index;
     if (bursts[0].beat == 63 && number == 14 && fill_open && base == fill_base) begin
       int key;
       int span;
@@ -200,7 +212,8 @@ module scl_tb_axi_slave (
              video_index >= fields[commit_next].commit_sav) begin
         if (commit_next > 0)
           $display("[%0t] field %0d: %0d bursts in %0d line fills", $time, commit_next - 1, window_bursts, fetched.size());
-        window_bursts = 0;
+        window_bursts  = 0;
+        fills_in_field = 0;
         fetched.delete();
         commit_next++;
       end

@@ -55,7 +55,9 @@ package scl_tb_pkg;
     int          commit_sav;
     int          first_active_sav;
     int          active_lines;
+    bit          f;
     logic [15:0] v_ratio;
+    logic [15:0] v_phase;
     logic [15:0] h_step;
   } field_t;
 
@@ -71,6 +73,16 @@ package scl_tb_pkg;
   int          reset_kind;
   int          stall_plan;
   bit          print_figure;
+
+  // Slow fabric: the line fills of fields slow_first to slow_last, or only
+  // fill slow_fill of each in fetch order, return each burst slow_latency
+  // cycles after its address. Where late_allowed is set, tile lines that a
+  // late pass touches need not be exact.
+  int          slow_latency = 64;
+  int          slow_first = -1;
+  int          slow_last = -1;
+  int          slow_fill = -1;
+  bit          late_allowed = 1'b0;
 
   // Case data
   logic [19:0] video[$];
@@ -92,6 +104,14 @@ package scl_tb_pkg;
 
   // Field-store buffer that the receiver writes in each field
   int          write_buffer[$];
+
+  // Video index at which the last beat of each line fill was taken, by the
+  // field that fetched it and the line's address
+  int          fill_done[longint];
+
+  // Resets of the video FIFO's pointers after power-up, counted by a checker
+  // bound into the FIFO where one is built in, else -1
+  int          fifo_pointer_resets = -1;
 
   // Tile state per field, kept here so that the top can judge stalled fields
   int          field_rule[$];
@@ -251,7 +271,9 @@ package scl_tb_pkg;
       field.commit_sav       = -1;
       field.first_active_sav = -1;
       field.active_lines     = 0;
+      field.f                = 1'b0;
       field.v_ratio          = 16'h8000;
+      field.v_phase          = 16'h0000;
       field.h_step           = 16'h2000;
       fields.push_back(field);
       if (first_beat + beats > tiles.size()) begin
@@ -310,6 +332,7 @@ package scl_tb_pkg;
     if (checksum[8:0] != sum || checksum[9] == checksum[8]) return start + 6 + count;
 
     fields[field].v_ratio = {payload[1], payload[0]};
+    fields[field].v_phase = {payload[3], payload[2]};
     fields[field].h_step  = {payload[5], payload[4]};
     begin
       logic [31:0] base;
@@ -352,8 +375,10 @@ package scl_tb_pkg;
       if (field + 1 < fields.size() && trs[t].index == fields[field+1].start) begin
         field++;
         line = 0;
+        fields[field].f = trs[t].f;
         if (field > 0) begin
           fields[field].v_ratio = fields[field-1].v_ratio;
+          fields[field].v_phase = fields[field-1].v_phase;
           fields[field].h_step  = fields[field-1].h_step;
         end
       end
@@ -420,6 +445,87 @@ package scl_tb_pkg;
       count++;
     end
     return -1;
+  endfunction
+
+  // Late passes
+  function automatic longint fill_key(int field, logic [31:0] base);
+    return longint'(field) * 64'h1_0000_0000 + longint'(base);
+  endfunction
+
+  function automatic logic [31:0] line_base(int buffer, int line);
+    return store_base() + 32'(buffer) * 32'h0080_0000 + 32'(line) * 32'h2000;
+  endfunction
+
+  // SAV of the line that paces pass m: field line m + 1 for F = 0, or the
+  // first blanking line for its last pass, and field line m for F = 1
+  function automatic int pass_sav(int field, int m);
+    if (fields[field].f) return active_line_sav(field, m);
+    if (m + 1 < fields[field].active_lines) return active_line_sav(field, m + 1);
+    return next_sav(active_line_sav(field, m) + 4);
+  endfunction
+
+  // 0 if every line that pass m reads was filled before its pacing SAV was
+  // played, 2 if one was filled later than the video input's latency after
+  // it, or not at all, else 1. A pass starts one clk cycle after its SAV
+  // reaches the core, at most four vid_clk and five clk cycles after the
+  // XYZ word is sampled, which PASS_START_SAMPLES covers with margin. Two
+  // samples before the SAV allow for the beat's write into the line buffer.
+  localparam int PASS_START_SAMPLES = 16;
+
+  function automatic int pass_lateness(int field, int m);
+    int n;
+    int sav;
+    int worst;
+    int prev_buffer;
+    int back_buffer;
+    int reads[$];
+    n           = fields[field].active_lines;
+    sav         = pass_sav(field, m);
+    prev_buffer = (write_buffer[field] + 2) % 3;
+    back_buffer = (write_buffer[field] + 1) % 3;
+
+    reads.push_back(prev_buffer * 1024 + m);
+    if (fields[field].f == 1'b0) begin
+      reads.push_back(back_buffer * 1024 + m);
+      if (m + 1 < n) reads.push_back(back_buffer * 1024 + m + 1);
+    end else begin
+      if (m >= 1) reads.push_back(back_buffer * 1024 + m - 1);
+      reads.push_back(back_buffer * 1024 + m);
+    end
+
+    worst = 0;
+    foreach (reads[r]) begin
+      longint key;
+      int     done;
+      key  = fill_key(field, line_base(reads[r] / 1024, reads[r] % 1024));
+      done = fill_done.exists(key) ? fill_done[key] : 32'h7FFF_FFFF;
+      if (done > sav + PASS_START_SAMPLES) worst = 2;
+      else if (done >= sav - 2 && worst == 0) worst = 1;
+    end
+    return worst;
+  endfunction
+
+  // Output lines that the frame lines of pass m add to
+  function automatic bit pass_touches(int field, int m, int k);
+    for (int j = 2 * m; j <= 2 * m + 1; j++) begin
+      int first;
+      first = (int'(fields[field].v_phase) + j * int'(fields[field].v_ratio)) >>> 16;
+      if (k == first || k == first + 1) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit line_excused(int field, int k);
+    if (!late_allowed) return 0;
+    for (int m = 0; m < fields[field].active_lines; m++)
+      if (pass_touches(field, m, k) && pass_lateness(field, m) > 0) return 1;
+    return 0;
+  endfunction
+
+  function automatic int line_beats_of(int field);
+    for (int b = fields[field].first_beat; b < fields[field].first_beat + fields[field].beats; b++)
+      if (tiles[b].last) return b - fields[field].first_beat + 1;
+    return 1;
   endfunction
 
 endpackage

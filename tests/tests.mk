@@ -1,7 +1,7 @@
 # Tests: the model's, each unit bench, and sign-off's function checks
 
 UNIT_MAKE := config hscale tile video vscale
-UNIT_SH   := deinterlace fetch
+UNIT_SH   := deinterlace fetch lane
 
 .PHONY: test model-tests unit-tests bench-signoff
 

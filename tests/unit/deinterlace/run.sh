@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Deinterlacer unit bench: vectors, Verilator build and three runs.
+# Deinterlacer unit bench: vectors, Verilator build and runs.
 # RTL_DIR and OUT_DIR point the bench at another copy of the RTL.
 set -euo pipefail
 
@@ -39,9 +39,16 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
   "$root/tests/unit/deinterlace/tb_deinterlace.sv" > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 
+# Aborts meet the paced last pass of field 4 (F = 0, three lines) at both
+# parities of the pixel count, from before the pass to near its end
+runs=("+seed=1" "+seed=2 +abort_field=1" "+seed=3 +abort_field=2")
+for delay in 50 200 376 379 380 381 382 700 701 1200 1201 1800 1801 2000 2001; do
+  runs+=("+seed=4 +abort_field=4 +abort_delay=$delay")
+done
+
 status=0
 run=0
-for args in "+seed=1" "+seed=2 +abort_field=1" "+seed=3 +abort_field=2"; do
+for args in "${runs[@]}"; do
   run=$((run + 1))
   # shellcheck disable=SC2086
   "$out/obj/tb_deinterlace" +vectors="$out/vectors" $args > "$out/run$run.log" 2>&1 || true

@@ -96,6 +96,7 @@ module tb_deinterlace;
   int   cycle = 0;
   int   seed = 1;
   int   abort_field = -1;
+  int   abort_delay = -1;
   int   fields = 0;
 
   always @(posedge clk) begin
@@ -320,6 +321,32 @@ module tb_deinterlace;
     end
   endtask
 
+  // Abort abort_delay cycles after the last active pixel, which stands for
+  // the EAV. The first blanking line's marker follows EAV_TO_SAV cycles after
+  // it (280 samples of horizontal blanking), so for F = 0 a later abort meets
+  // the paced last pass.
+  localparam int EAV_TO_SAV = 377;
+
+  task automatic abort_after_video(input int f, input int n);
+    if (abort_delay <= EAV_TO_SAV) begin
+      idle(abort_delay);
+    end else begin
+      idle(EAV_TO_SAV - 1);
+      marker(f, 1'b1, 20 + n);
+      idle(abort_delay - EAV_TO_SAV - 1);
+    end
+    @(negedge clk);
+    seq_abort = 1'b1;
+    @(negedge clk);
+    seq_abort = 1'b0;
+    $display("field %0d: abort %0d cycles after its last active pixel, pass %0d open %0b, %0d pixels out",
+             field_index, abort_delay, pass_m, pass_open, out_x);
+    aborted = 1'b1;
+    pass_open = 1'b0;
+    seq_field_active = 1'b0;
+    idle(300);
+  endtask
+
   task automatic run_field(input int f_index);
     int f;
     int n;
@@ -338,7 +365,7 @@ module tb_deinterlace;
     aborted = 1'b0;
     stop_line = -1;
     stop_x = -1;
-    if (f_index == abort_field) begin
+    if (f_index == abort_field && abort_delay < 0) begin
       stop_line = n / 2;
       stop_x = $urandom_range(100, 1800);
     end
@@ -370,6 +397,10 @@ module tb_deinterlace;
         idle(300);
         return;
       end
+      if (f_index == abort_field && abort_delay >= 0 && i == n - 1) begin
+        abort_after_video(f, n);
+        return;
+      end
       idle($urandom_range(40, 400));
     end
 
@@ -395,6 +426,7 @@ module tb_deinterlace;
     end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("abort_field=%d", abort_field));
+    void'($value$plusargs("abort_delay=%d", abort_delay));
     void'($urandom(seed));
     $readmemh({vectors, "/info.hex"}, info);
     $readmemh({vectors, "/curve.hex"}, curve);

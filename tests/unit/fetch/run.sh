@@ -47,9 +47,12 @@ for mode in constant random late full abort; do
   done
 done
 
-for seed in 1 2; do
-  "$out/obj_line_buffers/tb_line_buffers" +seed=$seed > "$out/line_buffers_$seed.log" 2>&1 || true
-  check "line buffers seed $seed" "$out/line_buffers_$seed.log"
+# The last two let fills meet pass reads, as a late pass does
+for args in "+seed=1" "+seed=2" "+seed=3 +meet=10" "+seed=4 +meet=40"; do
+  name=$(echo "$args" | tr -d '+' | tr ' =' '_-')
+  # shellcheck disable=SC2086
+  "$out/obj_line_buffers/tb_line_buffers" $args > "$out/line_buffers_$name.log" 2>&1 || true
+  check "line buffers $args" "$out/line_buffers_$name.log"
 done
 
 exit $status

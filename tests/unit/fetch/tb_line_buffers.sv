@@ -55,10 +55,17 @@ module tb_line_buffers;
   bit          want_rd [4];
   bit          want_c_rd [4];
 
+  // Buses of a read that met a fill on its macro, whose data is undefined
+  bit          met_p [4];
+  bit          met_ta [4];
+  bit          met_tb [4];
+
   int errors = 0;
   int cycle = 0;
   int reads = 0;
   int collide = 0;
+  int meet_percent = 0;
+  int meetings = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -78,8 +85,14 @@ module tb_line_buffers;
       want_tb[k]   = want_tb[k - 1];
       want_c_rd[k] = want_c_rd[k - 1];
       want_c[k]    = want_c[k - 1];
+      met_p[k]     = met_p[k - 1];
+      met_ta[k]    = met_ta[k - 1];
+      met_tb[k]    = met_tb[k - 1];
     end
     want_rd[0] = lb_rd_en;
+    met_p[0]   = fill_valid && fill_sel == {2'd0, lb_rd_psel};
+    met_ta[0]  = fill_valid && fill_sel == 3'd2 + 3'(lb_rd_tasel);
+    met_tb[0]  = fill_valid && fill_sel == 3'd2 + 3'(lb_rd_tbsel);
     want_c_rd[0] = lb_c_en && !lb_c_we;
     if (lb_rd_en) begin
       want_p[0]  = model[lb_rd_psel][lb_rd_addr];
@@ -101,7 +114,8 @@ module tb_line_buffers;
   always @(negedge clk) begin
     if (want_rd[2]) begin
       reads++;
-      if (lb_rd_p != want_p[2] || lb_rd_ta != want_ta[2] || lb_rd_tb != want_tb[2]) begin
+      if ((lb_rd_p != want_p[2] && !met_p[2]) || (lb_rd_ta != want_ta[2] && !met_ta[2])
+          || (lb_rd_tb != want_tb[2] && !met_tb[2])) begin
         fail($sformatf("read: P %010x TA %010x TB %010x, expected %010x %010x %010x",
                        lb_rd_p, lb_rd_ta, lb_rd_tb, want_p[2], want_ta[2], want_tb[2]));
       end
@@ -116,7 +130,9 @@ module tb_line_buffers;
   endfunction
 
   // One cycle of random traffic. Fills avoid the macros being read, as the
-  // fetch guarantees; +collide breaks that rule once to show the check.
+  // fetch guarantees for a pass that is not late; +collide breaks that rule
+  // once. With +meet=N a fill is put on a macro being read in N% of the
+  // reads, as when a late pass runs.
   task automatic traffic(input int cycles, input int fill_pct, input int read_pct);
     repeat (cycles) begin
       @(negedge clk);
@@ -129,7 +145,15 @@ module tb_line_buffers;
       fill_sel    = 3'($urandom_range(0, 4));
       fill_addr   = $urandom_range(0, 3) == 0 ? lb_rd_addr : 10'($urandom);
       fill_data   = random_word();
-      if (fill_valid && lb_rd_en && collide == 0) begin
+      if (meet_percent > 0 && lb_rd_en && $urandom_range(0, 99) < meet_percent) begin
+        fill_valid = 1'b1;
+        case ($urandom_range(0, 2))
+          0:       fill_sel = {2'd0, lb_rd_psel};
+          1:       fill_sel = 3'd2 + 3'(lb_rd_tasel);
+          default: fill_sel = 3'd2 + 3'(lb_rd_tbsel);
+        endcase
+        meetings++;
+      end else if (fill_valid && lb_rd_en && collide == 0) begin
         if (fill_sel < 3'd2 ? fill_sel[0] == lb_rd_psel
                             : fill_sel - 3'd2 == 3'(lb_rd_tasel) || fill_sel - 3'd2 == 3'(lb_rd_tbsel)) begin
           fill_valid = 1'b0;
@@ -156,6 +180,7 @@ module tb_line_buffers;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("collide=%d", collide));
+    void'($value$plusargs("meet=%d", meet_percent));
     void'($urandom(seed));
 
     // Fill every word once so that reads find known data
@@ -181,6 +206,22 @@ module tb_line_buffers;
     traffic(5000, 100, 100);
     repeat (5) @(negedge clk);
 
+    // Read back every word of LB_P0 to LB_T2, so that each fill that met a
+    // read is found written
+    for (int s = 0; s < 3; s++) begin
+      for (int a = 0; a < 1024; a++) begin
+        @(negedge clk);
+        lb_rd_en    = 1'b1;
+        lb_rd_addr  = 10'(a);
+        lb_rd_psel  = 1'(s);
+        lb_rd_tasel = 2'(s);
+        lb_rd_tbsel = 2'((s + 1) % 3);
+      end
+    end
+    @(negedge clk);
+    lb_rd_en = 1'b0;
+    repeat (5) @(negedge clk);
+
     // Bits 63:40 of every word are written as zero
     for (int a = 0; a < 1024; a++) begin
       if (dut.u_lb_p0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a][63:40] != 24'd0
@@ -190,7 +231,10 @@ module tb_line_buffers;
       end
     end
 
-    $display("reads checked %0d", reads);
+    $display("reads checked %0d, fills on a macro being read %0d", reads, meetings);
+    if (meet_percent > 0 && meetings < 100) begin
+      fail($sformatf("only %0d fills met a read", meetings));
+    end
     if (errors == 0 && reads > 10000) begin
       $display("BENCH PASS");
     end else begin
