@@ -78,14 +78,17 @@ the testbench runs in ``tb/README.rst``; unit tests live under
        makes the core replay words; the FIFO data and the video flags were not
        listed as crossings.
      - serious
-     - The pointers are reset only by the joint reset of both pins. A reset
-       of one domain stops the writer or drains the reader on that side's own
-       clock; the other side sees the reset as a synchronized level. Nothing
-       is forwarded until the next field start, and every crossing is listed
-       and bounded.
+     - The pointers are reset only by the joint reset, registered in
+       ``clk`` from both domains' synchronized reset levels, so it reaches
+       both sides or neither. A reset of one domain stops the writer or
+       drains the reader on that side's own clock; the other side sees the
+       reset as a synchronized level. Nothing is forwarded until the next
+       field start, and every crossing is listed and bounded.
      - Runs ``reset_video``, ``reset_core``, ``reset_both`` at the minimum
        length; unit test ``tests/unit/video`` sweeps the reset over every
-       cycle of one word's transfer; sign-off's crossings check.
+       cycle of one word's transfer; ``tests/unit/lane`` hands one reset
+       over to the other and checks the pointers; sign-off's crossings
+       check.
    * - R7
      - With ``tile_tready`` low for about 6,000 cycles both tile buffers fill,
        the vertical decimator stops and the 16-word FIFO overflows at an
