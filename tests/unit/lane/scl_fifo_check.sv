@@ -4,6 +4,8 @@ module scl_fifo_check (
   input logic        clk,
   input logic        fifo_video_rst_n,
   input logic        fifo_core_rst_n,
+  input logic        core_level_n,
+  input logic        video_level_n,
   input logic        push,
   input logic [21:0] push_word,
   input logic        pop,
@@ -37,6 +39,23 @@ module scl_fifo_check (
   initial scl_tb_pkg::fifo_pointer_resets = 0;
   always @(posedge fifo_core_rst_n) released = 1'b1;
   always @(negedge fifo_core_rst_n) if (released) scl_tb_pkg::fifo_pointer_resets++;
+
+  // Joint reset only with both domains in reset
+  // Both reset levels must have been low together at a clk edge within the
+  // joint reset's synchronizer and register delay.
+  int clk_cycle = 0;
+  int both_low_cycle = -100;
+
+  always @(posedge clk) begin
+    clk_cycle++;
+    if (!core_level_n && !video_level_n) both_low_cycle = clk_cycle;
+  end
+
+  always @(negedge fifo_core_rst_n or negedge fifo_video_rst_n) begin
+    if (released && clk_cycle - both_low_cycle > 4)
+      fail($sformatf("video FIFO pointers reset %0d clk cycles after both domains were last in reset together",
+                     clk_cycle - both_low_cycle));
+  end
 
   // Write side
   always @(posedge vid_clk) begin
@@ -89,6 +108,8 @@ bind scl_video_fifo scl_fifo_check fifo_check (
   .clk              (clk),
   .fifo_video_rst_n (fifo_video_rst_n),
   .fifo_core_rst_n  (fifo_core_rst_n),
+  .core_level_n     (rst_n),
+  .video_level_n    (vid_rst_n),
   .push             (push),
   .push_word        (push_word),
   .pop              (pop),
