@@ -195,7 +195,7 @@ proc set_guides {net guides} {
 # trial of runs/twenty_first_run.rst had these values with copies, and
 # left only row A's Metal3 shorts, which the global-routing stage's
 # Metal3 closure now takes away.
-proc pin_edge_via_guides {{thin_um 2.4} {over_rows 3} {thin_copies 0}} {
+proc pin_edge_via_guides {{thin_um 2.4} {over_rows 2} {thin_copies 0}} {
   global gcell_size
   set block [ord::get_db_block]
   set metal4 [[ord::get_db_tech] findLayer Metal4]
@@ -262,18 +262,7 @@ proc pin_edge_via_guides {{thin_um 2.4} {over_rows 3} {thin_copies 0}} {
           }
         }
       }
-      # Metal4 guides wholly over the macro that reach past the pin-edge
-      # row, where the cover leaves the router no Metal4: the router's
-      # overflow, stepping between Metal5 rows over the macro
-      set covered [expr {$thin ? $edge + $gcell_size : $edge}]
-      set hops 0
-      foreach entry $guides {
-        lassign $entry layer via_layer x1 y1 x2 y2
-        if {$layer eq $metal4 && $x1 >= $mx1 && $x2 <= $mx2 && $y1 >= $edge && $y2 <= $top && $y2 > $covered} {
-          incr hops
-        }
-      }
-      if {![llength $climbing] && !$hops} {
+      if {![llength $climbing]} {
         continue
       }
       set edit 1
