@@ -23,14 +23,13 @@ GROUTE    := $(BUILD)/groute/$(DESIGN).odb
 DROUTE    := $(BUILD)/droute/$(DESIGN).odb
 ECO       := $(BUILD)/eco/$(DESIGN).odb
 ANTENNA   := $(BUILD)/antenna/$(DESIGN).odb
-REROUTE   := $(BUILD)/reroute/$(DESIGN).odb
 FINAL     := $(BUILD)/final/$(DESIGN).odb
 GDS       := $(BUILD)/final/$(DESIGN).gds
 
 COMMON := flow/common.tcl
 SDC    := constraints/mirbat_scl.sdc
 
-.PHONY: all synth floorplan scan pdn place scan-stitch cts groute droute eco antenna reroute final gds check-floorplan channel-routing \
+.PHONY: all synth floorplan scan pdn place scan-stitch cts groute droute eco antenna final gds check-floorplan channel-routing \
         clock-tree band-wires r-inputs layout-picture \
         utilization synth-units ci-flow clean-flow signoff own-checks FORCE
 
@@ -50,7 +49,6 @@ groute: $(GROUTE)
 droute: $(DROUTE)
 eco: $(ECO)
 antenna: $(ANTENNA)
-reroute: $(REROUTE)
 final: $(FINAL) $(GDS)
 gds: $(GDS)
 layout-picture: runs/layout.png runs/placement.png runs/layout_b.png
@@ -164,16 +162,8 @@ $(ANTENNA): $(BUILD)/antenna/inputs.sha
 	@grep -E 'DRT-0199|Number of violations' $(@D)/antenna.log | tail -1
 	@grep -E 'ANT-0002' $(@D)/antenna.log | tail -1
 
-$(BUILD)/reroute/inputs.sha: $(ANTENNA) FORCE
-	$(call hash_inputs,,$(COMMON) flow/sram_routing.tcl flow/reroute.tcl $(ANTENNA) $(BUILD)/antenna/drc.rpt)
-
-$(REROUTE): $(BUILD)/reroute/inputs.sha
-	$(call run_openroad,reroute)
-	@grep -E 'DRT-0199|Number of violations' $(@D)/reroute.log | tail -1
-	@grep -E 'ANT-0002' $(@D)/reroute.log | tail -1
-
-$(BUILD)/final/inputs.sha: $(REROUTE) FORCE
-	$(call hash_inputs,,$(COMMON) flow/final.tcl $(SDC) $(REROUTE))
+$(BUILD)/final/inputs.sha: $(ANTENNA) FORCE
+	$(call hash_inputs,,$(COMMON) flow/final.tcl $(SDC) $(ANTENNA))
 
 $(FINAL): $(BUILD)/final/inputs.sha
 	$(call run_openroad,final)
@@ -281,7 +271,7 @@ ci-flow: scan-stitch check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan_stitch \
-	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/eco1 $(BUILD)/eco $(BUILD)/antenna $(BUILD)/reroute $(BUILD)/final $(BUILD)/synth-units $(BUILD)/views \
+	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/eco1 $(BUILD)/eco $(BUILD)/antenna $(BUILD)/final $(BUILD)/synth-units $(BUILD)/views \
 	  $(BUILD)/revb
 
 include flow/views.mk
