@@ -25,7 +25,8 @@ wires, or in the placement as straight lines from each driver to its
 loads. The power grid is not drawn. ``layout_b.png`` is revision B built
 by its ECO on the fortieth run's database
 (``build/revb/final/mirbat_scl.odb``, ``runs/fortieth_run.rst``),
-drawn the same way. ``signoff.csv`` holds the fortieth run's main
+drawn the same way. No picture was made of the forty-third run, whose
+layout is not adopted. ``signoff.csv`` holds the fortieth run's main
 figures for both revisions, written by ``signoff run ... --record`` on
 each level in that run's trial checkout (``make signoff
 SIGNOFF_ARGS=--record`` passes the same flag), for sign-off's record
@@ -841,3 +842,37 @@ check.
        buffers
      -
      - ``vw_south_end_nets.rst``
+   * - forty-third run: RTL ``b38280b``, the flow of ``81ef2d9``, from
+       synthesis, stopped in revision B's antenna stage
+     - A's final database; sign-off of A in part
+     - +0.361 (sign-off)
+     - met
+     - +0.018 (sign-off)
+     - 24
+     - 113 markers after detailed routing, 370 after the antenna stage;
+       sign-off: 50 shorts, clock slew 779 ps, 2 electrical misses
+     -
+     - ``forty_third_run.rst``
+   * - forty-fourth run: pin-edge via guide edit over three rows (trial
+       commit ``10f3902``, reverted by ``9fb4543``), on the forty-third
+       run's tree, stopped
+     - detailed route
+     - met (global route)
+     - 0
+     - met (global route)
+     - 24
+     - 96 markers, 80 against VDD or VSS
+     -
+     - ``forty_third_run.rst``
+   * - forty-fifth run: the 27 shorted nets routed again with Metal4 and
+       Metal5 closed over the R0 macros' first rows (trial commit
+       ``04175b8``, reverted by ``aac830d``), on the forty-third run's
+       antenna database, stopped
+     - detailed route (11 of 16 rounds)
+     -
+     -
+     -
+     - 0 over the keep-outs
+     - 119 markers
+     -
+     - ``forty_third_run.rst``
