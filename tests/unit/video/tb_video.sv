@@ -67,16 +67,37 @@ module tb_video;
     .rst_out_n (video_rst_n)
   );
 
+  // Joint FIFO reset, as in mirbat_scl
+  logic core_held_n;
+  logic video_held_n;
+  logic fifo_joint_q_n;
+  logic fifo_joint_rst_in_n;
+
+  scl_sync #(
+    .WIDTH (2)
+  ) u_joint_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     ({core_rst_n, video_rst_n}),
+    .q     ({core_held_n, video_held_n})
+  );
+
+  always_ff @(posedge clk) begin
+    fifo_joint_q_n <= core_held_n | video_held_n;
+  end
+
+  assign fifo_joint_rst_in_n = test_mode ? (rst_n | vid_rst_n) : fifo_joint_q_n;
+
   scl_reset_sync u_rst_sync_fifo_core (
     .clk       (clk),
-    .rst_in_n  (rst_n | vid_rst_n),
+    .rst_in_n  (fifo_joint_rst_in_n),
     .test_mode (test_mode),
     .rst_out_n (fifo_core_rst_n)
   );
 
   scl_reset_sync u_rst_sync_fifo_video (
     .clk       (vid_clk),
-    .rst_in_n  (rst_n | vid_rst_n),
+    .rst_in_n  (fifo_joint_rst_in_n),
     .test_mode (test_mode),
     .rst_out_n (fifo_video_rst_n)
   );
