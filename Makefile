@@ -28,9 +28,31 @@ GDS       := $(BUILD)/final/$(DESIGN).gds
 
 COMMON := flow/common.tcl
 SDC    := constraints/mirbat_scl.sdc
+export SDC_FILE = $(SDC)
 
-.PHONY: all synth floorplan scan pdn place scan-stitch cts groute droute eco antenna final gds check-floorplan channel-routing \
-        clock-tree band-wires r-inputs layout-picture \
+# Revision A's layout is the base layout, the RTL at 9c6c793 built by this
+# flow up to detailed routing in $(BUILD)/base, with the logic ECO of the
+# current RTL (eco/logic_eco.tcl) on it; the ECO, antenna and final stages
+# then run on that. The base's RTL and constraints are the current ones
+# with eco/base_9c6c793.patch applied, in $(BUILD)/base_src. The stages of
+# $(BUILD) from floorplan to detailed routing build the current RTL from
+# scratch, as CI does up to scan stitching; the signed-off layout doesn't
+# use them.
+BASE_BUILD     := $(BUILD)/base
+BASE_SRC       := $(BUILD)/base_src
+BASE_RTL_FILES  = $(patsubst rtl/%,$(BASE_SRC)/rtl/%,$(RTL_FILES))
+BASE_SDC       := $(BASE_SRC)/constraints/mirbat_scl.sdc
+BASE_SYNTH     := $(BASE_BUILD)/synth/$(DESIGN).v
+BASE_SCAN      := $(BASE_BUILD)/scan/$(DESIGN).odb
+BASE_PLACE     := $(BASE_BUILD)/place/$(DESIGN).odb
+BASE_STITCH    := $(BASE_BUILD)/scan_stitch/$(DESIGN).odb
+BASE_CTS       := $(BASE_BUILD)/cts/$(DESIGN).odb
+BASE_GROUTE    := $(BASE_BUILD)/groute/$(DESIGN).odb
+BASE_DROUTE    := $(BASE_BUILD)/droute/$(DESIGN).odb
+LOGIC_ECO      := $(BUILD)/logic_eco/$(DESIGN).odb
+
+.PHONY: all synth floorplan scan pdn place scan-stitch cts groute droute logic-eco base-src eco antenna final gds check-floorplan channel-routing \
+        clock-tree band-wires r-inputs layout-picture check-floorplan-rtl \
         utilization synth-units ci-flow clean-flow signoff own-checks FORCE
 
 all: place
@@ -47,6 +69,7 @@ scan-stitch: $(STITCH)
 cts: $(CTS)
 groute: $(GROUTE)
 droute: $(DROUTE)
+logic-eco: $(LOGIC_ECO)
 eco: $(ECO)
 antenna: $(ANTENNA)
 final: $(FINAL) $(GDS)
@@ -133,20 +156,56 @@ $(DROUTE): $(BUILD)/droute/inputs.sha
 	@grep -E 'DRT-0199|Number of violations' $(@D)/droute.log | tail -2
 	@grep -i 'net violations' $(@D)/antenna.rpt || true
 
+# The base: its sources, then each of its stages by this Makefile in
+# $(BUILD)/base. The stages' content hashes decide what runs.
+base-src:
+	@rm -rf $(BASE_SRC).new && mkdir -p $(BASE_SRC).new/constraints
+	@cp -r rtl $(BASE_SRC).new/ && cp $(SDC) $(BASE_SRC).new/constraints/
+	@patch -s -p1 -d $(BASE_SRC).new < eco/base_9c6c793.patch || { echo "eco/base_9c6c793.patch does not apply"; exit 1; }
+	@rm -rf $(BASE_SRC) && mv $(BASE_SRC).new $(BASE_SRC)
+
+define base_make
+	@$(MAKE) --no-print-directory base-src
+	@echo "base $(1):"
+	@$(MAKE) --no-print-directory $(1) BUILD=$(BASE_BUILD) RTL_FILES="$(BASE_RTL_FILES)" SDC=$(BASE_SDC)
+endef
+
+$(BASE_SYNTH): FORCE
+	$(call base_make,synth)
+$(BASE_STITCH): FORCE
+	$(call base_make,scan-stitch)
+$(BASE_CTS): FORCE
+	$(call base_make,cts)
+$(BASE_GROUTE): FORCE
+	$(call base_make,groute)
+$(BASE_DROUTE): FORCE
+	$(call base_make,droute)
+
+# The logic ECO on the base's detailed route
+$(BUILD)/logic_eco/inputs.sha: $(BASE_DROUTE) $(BASE_SYNTH) $(SYNTH) FORCE
+	$(call hash_inputs,,$(COMMON) flow/sram_routing.tcl eco/logic_eco.tcl eco/logic_eco.py $(BASE_DROUTE) $(BASE_SYNTH) $(SYNTH))
+
+$(LOGIC_ECO): $(BUILD)/logic_eco/inputs.sha
+	@echo "logic eco: $(OPENROAD) eco/logic_eco.tcl"
+	@LOGIC_ECO_BASE=$(BASE_DROUTE) LOGIC_ECO_BASE_NETLIST=$(BASE_SYNTH) $(OPENROAD) eco/logic_eco.tcl > $(@D)/logic_eco.log 2>&1 \
+	  || { tail -30 $(@D)/logic_eco.log; exit 1; }
+	@grep -E '^logic ECO: [0-9]' $(@D)/logic_eco.log
+	@grep -E 'DRT-0199|Number of violations' $(@D)/logic_eco.log | tail -1
+
 # The ECO stage extracts the routed design in a session of its own, since
 # extraction drops the router's patches from the database in memory. It
 # runs two rounds: the first from the detailed route into eco1/, the
 # second on the first's extracted wires into eco/, since the nets that a
 # round changes are timed without wires until they are extracted again
-# (runs/fortieth_run.rst).
-$(BUILD)/eco/inputs.sha: $(DROUTE) FORCE
-	$(call hash_inputs,,$(COMMON) flow/sram_routing.tcl flow/extract.tcl flow/eco.tcl $(SDC) $(DROUTE))
+# (runs/fortieth_run.rst). The first round reads the logic ECO's result.
+$(BUILD)/eco/inputs.sha: $(LOGIC_ECO) FORCE
+	$(call hash_inputs,,$(COMMON) flow/sram_routing.tcl flow/extract.tcl flow/eco.tcl $(SDC) $(LOGIC_ECO))
 
 $(ECO): $(BUILD)/eco/inputs.sha
 	@mkdir -p $(BUILD)/eco1
 	@echo "eco: $(OPENROAD) flow/extract.tcl flow/eco.tcl, two rounds"
-	@EXTRACT_STAGE=droute $(OPENROAD) flow/extract.tcl > $(BUILD)/eco1/extract.log 2>&1 || { tail -30 $(BUILD)/eco1/extract.log; exit 1; }
-	@ECO_SOURCE=droute ECO_STAGE=eco1 $(OPENROAD) flow/eco.tcl > $(BUILD)/eco1/eco.log 2>&1 || { tail -30 $(BUILD)/eco1/eco.log; exit 1; }
+	@EXTRACT_STAGE=logic_eco $(OPENROAD) flow/extract.tcl > $(BUILD)/eco1/extract.log 2>&1 || { tail -30 $(BUILD)/eco1/extract.log; exit 1; }
+	@ECO_SOURCE=logic_eco ECO_STAGE=eco1 $(OPENROAD) flow/eco.tcl > $(BUILD)/eco1/eco.log 2>&1 || { tail -30 $(BUILD)/eco1/eco.log; exit 1; }
 	@head -4 $(BUILD)/eco1/before.rpt
 	@grep -E 'DRT-0199|Number of violations' $(BUILD)/eco1/eco.log | tail -1
 	@EXTRACT_STAGE=eco1 $(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || { tail -30 $(@D)/extract.log; exit 1; }
@@ -199,17 +258,23 @@ runs/layout_b.png: $(REVB_DB) flow/layout_picture.py
 	@PICTURE_DB=$(REVB_DB) PICTURE_PNG=$@ $(OPENROAD) -python flow/layout_picture.py > $(BUILD)/revb/final/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/revb/final/picture.log; exit 1; }
 
-runs/placement.png: $(CTS) flow/layout_picture.py
+runs/placement.png: $(BASE_CTS) flow/layout_picture.py
 	@echo "placement picture: openroad -python flow/layout_picture.py"
-	@PICTURE_DB=$(CTS) PICTURE_PNG=$@ $(OPENROAD) -python flow/layout_picture.py > $(BUILD)/cts/picture.log 2>&1 \
-	  || { tail -20 $(BUILD)/cts/picture.log; exit 1; }
+	@PICTURE_DB=$(BASE_CTS) PICTURE_PNG=$@ $(OPENROAD) -python flow/layout_picture.py > $(BASE_BUILD)/cts/picture.log 2>&1 \
+	  || { tail -20 $(BASE_BUILD)/cts/picture.log; exit 1; }
 
-# Checks and measures, run every time they are asked for
-check-floorplan: $(STITCH)
+# Checks and measures, run every time they are asked for. The floorplan,
+# utilization and channel checks read the base's stages, which revision
+# A's layout came through; check-floorplan-rtl reads the current RTL's
+# own placement, for CI.
+check-floorplan: $(BASE_STITCH)
+	@CHECK_SCAN_DB=$(BASE_SCAN) CHECK_PLACE_DB=$(BASE_PLACE) CHECK_STITCH_DB=$(BASE_STITCH) $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-rtl: $(STITCH)
 	@CHECK_SCAN_DB=$(SCAN) CHECK_PLACE_DB=$(PLACE) CHECK_STITCH_DB=$(STITCH) $(OPENROAD) scripts/check_floorplan.tcl
 
-channel-routing: $(GROUTE)
-	@CHANNEL_DB=$(GROUTE) CHANNEL_GUIDES=$(BUILD)/groute/$(DESIGN).guide $(OPENROAD) scripts/channel_routing.tcl
+channel-routing: $(BASE_GROUTE)
+	@CHANNEL_DB=$(BASE_GROUTE) CHANNEL_GUIDES=$(BASE_BUILD)/groute/$(DESIGN).guide $(OPENROAD) scripts/channel_routing.tcl
 
 clock-tree: $(FINAL)
 	@CLOCK_TREE_DB=$(FINAL) CLOCK_TREE_SPEF=$(BUILD)/final/$(DESIGN).slow.spef $(OPENROAD) scripts/clock_tree.tcl
@@ -220,8 +285,8 @@ band-wires: $(FINAL)
 r-inputs: $(FINAL)
 	@R_INPUTS_DB=$(FINAL) R_INPUTS_SPEF=$(BUILD)/final/$(DESIGN).slow.spef $(OPENROAD) scripts/r_inputs.tcl
 
-utilization: $(SCAN)
-	@UTILIZATION_DB=$(SCAN) $(OPENROAD) scripts/utilization.tcl
+utilization: $(BASE_STITCH)
+	@UTILIZATION_DB=$(BASE_SCAN) $(OPENROAD) scripts/utilization.tcl
 
 synth-units: FORCE
 	@mkdir -p $(BUILD)/synth-units
@@ -267,12 +332,12 @@ scan-flush: $(FINAL)
 # that matches nothing or a check_setup complaint (unconstrained endpoints
 # among them), and the floorplan check on an illegal macro, an unconnected
 # supply pin or unbalanced scan chains.
-ci-flow: scan-stitch check-floorplan
+ci-flow: scan-stitch check-floorplan-rtl
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan_stitch \
 	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/eco1 $(BUILD)/eco $(BUILD)/antenna $(BUILD)/final $(BUILD)/synth-units $(BUILD)/views \
-	  $(BUILD)/revb
+	  $(BUILD)/revb $(BUILD)/base $(BUILD)/base_src $(BUILD)/logic_eco
 
 include flow/views.mk
 

@@ -71,12 +71,13 @@ proc set_parasitics {} {
   set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
 }
 
-# The constraints of one mode. A pattern that matches nothing, or any
-# complaint of check_setup, stops the stage.
+# The constraints of one mode, from SDC_FILE (the Makefile's SDC). A
+# pattern that matches nothing, or any complaint of check_setup, stops the
+# stage.
 proc read_constraints {mode} {
   set ::env(SIGNOFF_MODE) $mode
   utl::teeStringBegin
-  read_sdc constraints/mirbat_scl.sdc
+  read_sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/mirbat_scl.sdc"}]
   set log [utl::teeStringEnd]
   set unmatched [regexp -all -line {^.*(not found|no valid objects).*$} $log]
   if {$unmatched} {
