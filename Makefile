@@ -23,6 +23,7 @@ GROUTE    := $(BUILD)/groute/$(DESIGN).odb
 DROUTE    := $(BUILD)/droute/$(DESIGN).odb
 ECO       := $(BUILD)/eco/$(DESIGN).odb
 ANTENNA   := $(BUILD)/antenna/$(DESIGN).odb
+TOUCHUP   := $(BUILD)/touchup/$(DESIGN).odb
 FINAL     := $(BUILD)/final/$(DESIGN).odb
 GDS       := $(BUILD)/final/$(DESIGN).gds
 
@@ -51,7 +52,7 @@ BASE_GROUTE    := $(BASE_BUILD)/groute/$(DESIGN).odb
 BASE_DROUTE    := $(BASE_BUILD)/droute/$(DESIGN).odb
 LOGIC_ECO      := $(BUILD)/logic_eco/$(DESIGN).odb
 
-.PHONY: all synth floorplan scan pdn place scan-stitch cts groute droute logic-eco base-src eco antenna final gds check-floorplan channel-routing \
+.PHONY: all synth floorplan scan pdn place scan-stitch cts groute droute logic-eco base-src eco antenna touchup final gds check-floorplan channel-routing \
         clock-tree band-wires r-inputs layout-picture check-floorplan-rtl \
         utilization synth-units ci-flow clean-flow signoff own-checks FORCE
 
@@ -72,6 +73,7 @@ droute: $(DROUTE)
 logic-eco: $(LOGIC_ECO)
 eco: $(ECO)
 antenna: $(ANTENNA)
+touchup: $(TOUCHUP)
 final: $(FINAL) $(GDS)
 gds: $(GDS)
 layout-picture: runs/layout.png runs/placement.png runs/layout_b.png
@@ -221,8 +223,21 @@ $(ANTENNA): $(BUILD)/antenna/inputs.sha
 	@grep -E 'DRT-0199|Number of violations' $(@D)/antenna.log | tail -1
 	@grep -E 'ANT-0002' $(@D)/antenna.log | tail -1
 
-$(BUILD)/final/inputs.sha: $(ANTENNA) FORCE
-	$(call hash_inputs,,$(COMMON) flow/final.tcl $(SDC) $(ANTENNA))
+# The touch-up mends the nets that the antenna stage's extraction finds
+# over a slew or capacitance limit, in a session after the extraction's
+$(BUILD)/touchup/inputs.sha: $(ANTENNA) FORCE
+	$(call hash_inputs,,$(COMMON) flow/sram_routing.tcl flow/extract.tcl flow/touchup.tcl $(SDC) $(ANTENNA))
+
+$(TOUCHUP): $(BUILD)/touchup/inputs.sha
+	@mkdir -p $(@D)
+	@echo "touchup: $(OPENROAD) flow/extract.tcl flow/touchup.tcl"
+	@EXTRACT_STAGE=antenna $(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || { tail -30 $(@D)/extract.log; exit 1; }
+	$(call run_openroad,touchup)
+	@grep -E '^touch-up' $(@D)/touchup.log
+	@grep -E 'DRT-0199|Number of violations' $(@D)/touchup.log | tail -1
+
+$(BUILD)/final/inputs.sha: $(TOUCHUP) FORCE
+	$(call hash_inputs,,$(COMMON) flow/final.tcl $(SDC) $(TOUCHUP))
 
 $(FINAL): $(BUILD)/final/inputs.sha
 	$(call run_openroad,final)
@@ -336,7 +351,7 @@ ci-flow: scan-stitch check-floorplan-rtl
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan_stitch \
-	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/eco1 $(BUILD)/eco $(BUILD)/antenna $(BUILD)/final $(BUILD)/synth-units $(BUILD)/views \
+	  $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/eco1 $(BUILD)/eco $(BUILD)/antenna $(BUILD)/touchup $(BUILD)/final $(BUILD)/synth-units $(BUILD)/views \
 	  $(BUILD)/revb $(BUILD)/base $(BUILD)/base_src $(BUILD)/logic_eco
 
 include flow/views.mk

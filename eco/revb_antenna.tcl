@@ -42,9 +42,13 @@ proc violating_nets {report} {
 
 # Only revision B's nets are repaired. Revision A's own antenna misses are
 # left as they are, since a repair round would route their neighbours again.
+# A round's route can put another of B's nets over the ratio (on the
+# forty-sixth run's A, tile_wire_tdata_48_1 after the first round), so
+# rounds repeat, up to three, while any is left.
 set own [violating_nets $reports/antenna_routed.rpt]
-if {[llength $own]} {
-  source flow/sram_routing.tcl
+source flow/sram_routing.tcl
+set diodes [dict create]
+for {set round 1} {$round <= 3 && [llength $own]} {incr round} {
   sram_route_begin
   sram_masters_as CORE
   global_route -start_incremental -grid_origin [route_grid_origin]
@@ -56,7 +60,7 @@ if {[llength $own]} {
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
   set room [ord::microns_to_dbu 40.0]
   set rows_around [expr {2 * [$diode_master getHeight]}]
-  set diodes [dict create]
+  set round_diodes [dict create]
   set rooms {}
   foreach name $own {
     set net [$block findNet $name]
@@ -72,6 +76,7 @@ if {[llength $own]} {
       $diode setLocation [$box xMax] [$box yMin]
       $diode setPlacementStatus PLACED
       dict set diodes $diode 1
+      dict set round_diodes $diode 1
       lappend rooms [list [expr {[$box xMin] - $room}] [$box yMin] [expr {[$box xMax] + $room}]]
     }
     odb::dbWire_destroy [$net getWire]
@@ -93,7 +98,7 @@ if {[llength $own]} {
   sram_masters_as BLOCK
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $diodes $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $round_diodes $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -103,7 +108,7 @@ if {[llength $own]} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  puts "antenna: [dict size $diodes] diodes on [llength $own] nets"
+  puts "antenna round $round: [dict size $round_diodes] diodes on [llength $own] nets"
 
   sram_masters_as CORE
   global_route -end_incremental -allow_congestion -grid_origin [route_grid_origin]
@@ -115,7 +120,10 @@ if {[llength $own]} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   check_placement -verbose
   global_connect
-  violating_nets $reports/antenna.rpt
+  set own [violating_nets $reports/antenna.rpt]
+}
+if {[llength $own]} {
+  puts "antenna: [llength $own] of revision B's nets still over the ratio after the last round"
 }
 
 save_stage revb/antenna

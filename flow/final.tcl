@@ -1,7 +1,7 @@
 # Final database, DEF and netlist, and timing at both corners from extracted parasitics
 source flow/common.tcl
 
-open_stage antenna
+open_stage touchup
 set block [ord::get_db_block]
 
 # A net that shares an instance's name makes the written netlist illegal
