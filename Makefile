@@ -340,8 +340,9 @@ own-checks: $(GDS)
 reset-xcheck:
 	@scripts/sim/reset_xcheck.sh
 
-scan-flush: $(FINAL)
-	@FLUSH_ODB=$(FINAL) FLUSH_DIR=$(BUILD)/sim/scan_flush scripts/sim/scan_flush.sh
+# The chains are the base's, which the layout kept
+scan-flush: $(FINAL) $(BASE_STITCH)
+	@FLUSH_ODB=$(FINAL) FLUSH_CHAINS=$(BASE_BUILD)/scan_stitch/chains.txt FLUSH_DIR=$(BUILD)/sim/scan_flush scripts/sim/scan_flush.sh
 
 # CI: the flow through placement and scan stitching fails on a constraint
 # that matches nothing or a check_setup complaint (unconstrained endpoints

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Scan flush of the stitched netlist in Verilator
 #
-#   scripts/sim/scan_flush.sh                    netlist written from build/scan_stitch/mirbat_scl.odb
+#   scripts/sim/scan_flush.sh                    netlist written from FLUSH_ODB (build/scan_stitch/mirbat_scl.odb),
+#                                                chains from FLUSH_CHAINS (build/scan_stitch/chains.txt)
 #   scripts/sim/scan_flush.sh NETLIST CHAINS     a given netlist and chain list
 set -euo pipefail
 
@@ -11,7 +12,7 @@ cd "$root"
 out=${FLUSH_DIR:-build/sim/scan_flush}
 database=${FLUSH_ODB:-build/scan_stitch/mirbat_scl.odb}
 netlist=${1:-}
-chains=${2:-build/scan_stitch/chains.txt}
+chains=${2:-${FLUSH_CHAINS:-build/scan_stitch/chains.txt}}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/verilog
 
