@@ -26,8 +26,8 @@ Clocks and resets
      - 100 MHz, from the top's core clock tree. The block's own tree starts at
        the north pin, over the middle column, whose wire runs to a
        ``sg13g2_buf_16`` at the top of VE. Its insertion delay is to be at
-       most 3.0 ns at the slow corner; the fortieth run measured
-       2.698 ns with extracted parasitics (``runs/fortieth_run.rst``).
+       most 3.0 ns at the slow corner; the forty-sixth run measured
+       2.711 ns with extracted parasitics (``runs/forty_sixth_run.rst``).
    * - ``vid_clk``
      - 74.25 MHz from the lane's video receiver, asynchronous to ``clk``.
    * - ``rst_n``
@@ -147,9 +147,9 @@ delivered as ``mirbat_scl.pins.csv`` with the views.
 
 Revision A's table was written from the final database of the ninth
 sign-off run (``runs/ninth_signoff.rst``); the thirtieth, thirty-first,
-thirty-second, thirty-sixth and fortieth runs' final databases, the last
-revision A as it now stands, give the same table
-(``runs/fortieth_run.rst``).
+thirty-second, thirty-sixth, fortieth and forty-sixth runs' final
+databases, the last revision A as it now stands, give the same table
+(``runs/forty_sixth_run.rst``).
 
 .. include:: pins_a.inc
 
@@ -340,22 +340,23 @@ keeps free of cells, Metal3, Metal5 and clock wire (:doc:`floorplan`,
      - ``doc/pins_b.inc``
    * - instances added or resized, and moved
      -
-     - 266 of 42,152 (0.63%) by our instance check, 5 moved (0.01%)
+     - 262 of 42,181 (0.62%) by our instance check, 5 moved (0.01%)
    * - worst setup and hold slack over both modes and all corners
-     - +0.212 ns, +0.067 ns
-     - +0.212 ns, +0.067 ns
+     - +0.248 ns, +0.068 ns
+     - +0.246 ns, +0.068 ns
    * - ``clk`` insertion delay and skew, slow corner
-     - 2.698 ns, 0.531 ns
+     - 2.711 ns, 0.522 ns
      - unchanged
    * - tile outputs at their budget, slow setup and fast hold
      - met
-     - +2.06 ns (``tile_tdata[42]``), +0.50 ns (``tile_tlast``)
+     - +2.05 ns (``tile_tdata[17]``), +0.45 ns (``tile_tlast``)
    * - ``tile_tready`` to its skid register
      - met
-     - +0.312 ns at the slow corner
+     - +0.029 ns at the slow corner, through a hold buffer of A's ECO
+       ahead of the port buffer
 
-Revision A's figures are the fortieth run's
-(``runs/fortieth_run.rst``), and revision B's come from B built by
+Revision A's figures are the forty-sixth run's
+(``runs/forty_sixth_run.rst``), and revision B's come from B built by
 the ECO on that run's final database and judged by
 ``signoff/mirbat_scl_b.toml`` (the same record). The ECO moves the 68
 tile pins in their order to 55.20 to 216.00 um and drives the bus along
@@ -365,6 +366,6 @@ output register's path to its new pin is ``build/revb/tile_paths.rpt``.
 
 The top places and feeds revision B as it does revision A. Only the tile
 stream's wires at the top change side, and the R channel and tile stream
-are timed against B's longer external delays. The R inputs keep 0.487 ns
+are timed against B's longer external delays. The R inputs keep 0.461 ns
 of slack at B's 5.2 ns budget (to ``u_fetch.skid_addr[11]``, B's R input
-check on the fortieth run's B).
+check on the forty-sixth run's B).

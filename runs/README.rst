@@ -5,11 +5,12 @@ Each row is a run that decided something; its record is the file named.
 Figures are at the slow corner (setup) and at both corners (hold), with
 placement estimates unless the row says otherwise. Cell area is the
 standard cells' area. The pictures ``layout.png`` (the routed layout of
-the fortieth run, from ``build/final/mirbat_scl.odb``) and
+the forty-sixth run, from ``build/final/mirbat_scl.odb``) and
 ``placement.png`` (the placement after the clock tree, from
-``build/cts/mirbat_scl.odb``, the ninth run's, which the thirtieth to
-thirty-second, thirty-sixth and fortieth runs share) are made by ``flow/layout_picture.py`` with
-``make layout-picture``, and each names its generator in its caption.
+``build/base/cts/mirbat_scl.odb``, the ninth run's, which the thirtieth to
+thirty-second, thirty-sixth, fortieth and forty-sixth runs share) are made
+by ``flow/layout_picture.py`` with ``make layout-picture``, and each names
+its generator in its caption.
 They show the SRAMs with their short names, the die, revision B's band
 and the standard cells as a density map: each square of three rows takes
 the colour of the top-level unit with most cell area in it, paler as the
@@ -23,14 +24,12 @@ port, channel, fill and write-data registers to the line buffers'
 and TB_1 to the ``tile_tdata`` ports. Both are drawn as their routed
 wires, or in the placement as straight lines from each driver to its
 loads. The power grid is not drawn. ``layout_b.png`` is revision B built
-by its ECO on the fortieth run's database
-(``build/revb/final/mirbat_scl.odb``, ``runs/fortieth_run.rst``),
-drawn the same way. No picture was made of the forty-third run, whose
-layout is not adopted. ``signoff.csv`` holds the fortieth run's main
+by its ECO on the forty-sixth run's database
+(``build/revb/final/mirbat_scl.odb``, ``runs/forty_sixth_run.rst``),
+drawn the same way. ``signoff.csv`` holds the forty-sixth run's main
 figures for both revisions, written by ``signoff run ... --record`` on
-each level in that run's trial checkout (``make signoff
-SIGNOFF_ARGS=--record`` passes the same flag), for sign-off's record
-check.
+each level (``make signoff SIGNOFF_ARGS=--record`` passes the same
+flag), for sign-off's record check.
 
 .. list-table::
    :header-rows: 1
@@ -876,3 +875,15 @@ check.
      - 119 markers
      -
      - ``forty_third_run.rst``
+   * - forty-sixth run: RTL ``b38280b`` by the logic ECO on the base
+       (release 1.2's RTL to detailed routing), then the ECO rounds,
+       antenna, touch-up (``73aadc6``) and final stages and revision B
+     - sign-off of A and B
+     - +0.248 (sign-off)
+     - met
+     - +0.068 (sign-off)
+     - 0 (the base's)
+     - 2 markers after the logic ECO, 0 after the antenna stage;
+       sign-off: routing, LVS, DRC and antennas clean in A and B
+     - 8.3584e5 (sign-off's figure)
+     - ``forty_sixth_run.rst``
