@@ -228,8 +228,8 @@ then hide hold misses at the top. ``make views`` and ``make views-b`` end
 with ``check-models``: ``scripts/timing_models.py`` reads the three models
 and fails unless each holds the same tables and every output and clock
 tree delay table is larger at slow than at typical, and at typical than at
-fast, entry by entry (on the fortieth run's views, 210 tables each for A
-and B, with fast at most 0.456 of slow).
+fast, entry by entry (on the forty-sixth run's views, 210 tables each for
+A and B, with fast at most 0.456 of slow).
 
 The SDC of each mode is the revision's own constraints, read on its final
 database with the slow and fast SPEF and written out again by OpenROAD. The
@@ -300,8 +300,9 @@ cells' at -40 C.
 
 Revision A's views were first built by these rules from the ninth sign-off
 run's final database, in about two minutes on two threads, and both
-revisions' views last from the fortieth run's final databases, with
-the commands of these rules run by hand in that run's trial checkout.
+revisions' views last from the forty-sixth run's final databases by
+``make views`` and ``make views-b``, whose pin checks and timing-model
+checks passed (``runs/forty_sixth_run.rst``).
 
 Revision B
 ----------

@@ -1,6 +1,33 @@
 Release notes
 =============
 
+After release 1.2
+-----------------
+
+Not a release: no release run (``make signoff SIGNOFF_ARGS=--release``
+from an empty ``build/``) was made after these changes.
+
+* RTL ``b38280b`` mends three defects of release 1.2 found on legal
+  input: a pass that starts before its lines are filled no longer stops
+  simulation on the line buffers' ``fill_read_apart`` assertion (a fill
+  and a read may meet on one macro in such a pass; the fill wins), the
+  deinterlacer's paced request is gated by ``seq_abort``, so that
+  ``vid_rst_n`` during the paced last pass gives no read after the abort,
+  and the FIFO pointers' joint reset is registered in ``clk`` from both
+  domains' synchronized reset levels (``fifo_joint_q_n``), so that it is
+  whole clock cycles long and reaches both pointer synchronizers or
+  neither. ``doc/specification.rst``, ``doc/interface.rst`` and
+  ``doc/integration.rst`` say what is seen.
+* Revision A's layout is the logic ECO of that RTL on release 1.2's route
+  (the forty-sixth run, ``runs/forty_sixth_run.rst``), with revision B
+  built on it by its ECO. ``signoff run`` of each level passed:
+  ``SIGNOFF PASS mirbat_scl: 30 passed`` and
+  ``SIGNOFF PASS mirbat_scl_b: 31 passed``, setup +0.248 ns and
+  +0.246 ns, hold +0.068 ns. Our channel check still fails, as in
+  release 1.2.
+* The five registers that the logic ECO added are not scan flops; the
+  chains are release 1.2's.
+
 Release 1.2
 -----------
 

@@ -191,6 +191,11 @@ final DEF, and A's sign-off ran again whole.
 
 Both levels' figures are in ``runs/signoff.csv``.
 
+``make views`` and ``make views-b`` then built both revisions' hand-off
+views: ``doc/pins_a.inc`` and ``doc/pins_b.inc`` match the final
+databases, and each revision's three timing models hold 210 delay tables
+ordered slow > typical > fast (fast at most 0.456 of slow).
+
 Our checks (``make own-checks``, ``make revb-own-checks``):
 
 .. list-table::
