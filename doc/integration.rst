@@ -353,8 +353,8 @@ keeps free of cells, Metal3, Metal5 and clock wire (:doc:`floorplan`,
      - +2.05 ns (``tile_tdata[17]``), +0.45 ns (``tile_tlast``)
    * - ``tile_tready`` to its skid register
      - met
-     - +0.029 ns at the slow corner, through a hold buffer of A's ECO
-       ahead of the port buffer
+     - +0.246 ns at the slow corner in sign-off, B's worst path (the
+       flow's own report reads +0.029 ns, see ``runs/forty_sixth_run.rst``)
 
 Revision A's figures are the forty-sixth run's
 (``runs/forty_sixth_run.rst``), and revision B's come from B built by

@@ -226,9 +226,12 @@ B's own timing report (``build/revb/tile.rpt``, from ``eco/revb_final.tcl``)
 reads +0.029 ns of setup at the slow corner on ``tile_tready``'s path to
 ``u_tile_out.skid[0][16]_reg``, which runs through ``hold14915``, a hold
 buffer of A's ECO round, between the last repeater and the port buffer
-``input51``; the fortieth run's B read +0.312 ns there. Sign-off's worst
-setup over all of B is +0.246 ns, so the two timers disagree on this path
-by at least 0.2 ns; that was not looked into further. The tile outputs
+``input51``; the fortieth run's B read +0.312 ns there. Sign-off times the
+same path at +0.246 ns, B's worst setup slack: its launch reference pin
+(``u_vscale.u_acc_2e.rdata[23]_reg/CLK``) is at 2.458 ns against the
+flow report's 2.500 ns, and its cell delays along the path are a few
+percent shorter (``_49482_`` 0.458 ns against 0.476 ns). Where the rest
+of the 0.2 ns comes from was not looked into. The tile outputs
 keep +2.05 ns of setup (``tile_tdata[17]``) and +0.45 ns of hold
 (``tile_tlast``) in the same report.
 
