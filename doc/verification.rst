@@ -97,7 +97,7 @@ Scan flush
 ``scripts/sim/scan_flush.sh`` writes the stitched netlist from
 ``build/scan_stitch/mirbat_scl.odb`` with OpenROAD's ``write_verilog``
 (``FLUSH_ODB`` names another database), and reads the chain list from
-``build/scan_stitch/chains.txt``, one line per flop with the chain index and
+``build/scan_stitch/chains.txt`` (``FLUSH_CHAINS`` names another), one line per flop with the chain index and
 the instance name in shift order. A netlist and chain list can also be given
 as arguments. The cell models come from the kit's typical Liberty through
 Yosys ``read_liberty -ignore_miss_func``. That leaves out the clock gates, so
@@ -188,6 +188,15 @@ the RTL of commit ``b855978``. The whole script took 34 s.
 
 All 6,789 flops are scan flops and in the list, the netlist's order is the
 listed one, and every chain has one clock.
+
+``make scan-flush`` runs the script on revision A's final database with
+the base's chain list (``build/base/scan_stitch/chains.txt``), since the
+layout keeps the base's chains. On the forty-sixth run's final database
+the eight chains passed at the same lengths with both seeds (16 of 16);
+the five registers that the logic ECO added are plain flip-flops, not in
+any chain (``runs/forty_sixth_run.rst``). Given the current RTL's own
+chain list instead, the script stopped at
+``u_joint_sync.sync_meta[0]_reg``, which is no scan flop there.
 
 We developed the script on a hand-made netlist of 52 ``sg13g2_sdfrbpq_1`` in
 eight chains of 3 to 10 flops, with a clock gate, two buffer levels on the
