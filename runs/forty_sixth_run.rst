@@ -243,3 +243,10 @@ threads) gave ``build/base/droute``, ``build/logic_eco``, ``build/eco``
 and ``build/antenna`` databases byte for byte those of the main
 checkout; it was stopped in revision B's antenna stage, whose script
 ``73aadc6`` then changed.
+
+``make revb`` in a fresh clone of ``73aadc6`` with ``build/`` empty (8
+threads, beside other work, at low priority) then rebuilt every stage
+from synthesis: its ``antenna``, ``touchup`` and ``final`` databases, A's
+final DEF and netlist, and B's final database, DEF and netlist are byte
+for byte those that sign-off judged; B's GDS differs only in the dates
+that each structure record carries. That clone did not run sign-off.
