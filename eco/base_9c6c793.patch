@@ -1,7 +1,7 @@
-diff --git a/constraints/mirbat_scl.sdc b/constraints/mirbat_scl.sdc
+diff --git b/constraints/mirbat_scl.sdc a/constraints/mirbat_scl.sdc
 index fd96456..1ea1c1b 100644
---- a/constraints/mirbat_scl.sdc
-+++ b/constraints/mirbat_scl.sdc
+--- b/constraints/mirbat_scl.sdc
++++ a/constraints/mirbat_scl.sdc
 @@ -161,17 +161,6 @@ set_max_delay $video_period -ignore_clock_latency -from [get_cells u_rst_sync_vi
  # Video reset level, synchronized
  set_false_path -hold -from [get_cells u_rst_sync_video.sync_out*] -to [get_pins $fifo.u_video_running_sync.sync_meta*/D]
@@ -20,10 +20,10 @@ index fd96456..1ea1c1b 100644
  # Overflow flag into clk
  set_max_delay $video_period -ignore_clock_latency -from [get_cells $fifo.overflow_flag*] -to [get_pins $fifo.u_overflow_sync.sync_meta*/D]
  # Overflow flag, synchronized
-diff --git a/rtl/mirbat_scl.sv b/rtl/mirbat_scl.sv
+diff --git b/rtl/mirbat_scl.sv a/rtl/mirbat_scl.sv
 index 0bbce56..44a3e2a 100644
---- a/rtl/mirbat_scl.sv
-+++ b/rtl/mirbat_scl.sv
+--- b/rtl/mirbat_scl.sv
++++ a/rtl/mirbat_scl.sv
 @@ -77,31 +77,8 @@ module mirbat_scl #(
      .rst_out_n (video_rst_n)
    );
@@ -58,10 +58,10 @@ index 0bbce56..44a3e2a 100644
  
    scl_reset_sync u_rst_sync_fifo_core (
      .clk       (clk),
-diff --git a/rtl/scl_deinterlace.sv b/rtl/scl_deinterlace.sv
+diff --git b/rtl/scl_deinterlace.sv a/rtl/scl_deinterlace.sv
 index af3a424..6e25245 100644
---- a/rtl/scl_deinterlace.sv
-+++ b/rtl/scl_deinterlace.sv
+--- b/rtl/scl_deinterlace.sv
++++ a/rtl/scl_deinterlace.sv
 @@ -160,9 +160,7 @@ module scl_deinterlace (
    logic        source_last;
  
@@ -73,11 +73,80 @@ index af3a424..6e25245 100644
    assign source_last  = x == LAST_X;
  
    always_ff @(posedge clk or negedge rst_n) begin
-diff --git a/rtl/scl_fetch.sv b/rtl/scl_fetch.sv
-index 058a9a6..1375d57 100644
---- a/rtl/scl_fetch.sv
-+++ b/rtl/scl_fetch.sv
-@@ -369,13 +369,10 @@ module scl_fetch (
+diff --git b/rtl/scl_fetch.sv a/rtl/scl_fetch.sv
+index 87e4132..1375d57 100644
+--- b/rtl/scl_fetch.sv
++++ a/rtl/scl_fetch.sv
+@@ -234,7 +234,6 @@ module scl_fetch (
+   logic [3:0] queue_burst [4];
+   logic [1:0] queue_head;
+   logic [1:0] queue_tail;
+-  logic [3:0] queue_stale;
+   logic       burst_done;
+ 
+   always_ff @(posedge clk) begin
+@@ -260,18 +259,6 @@ module scl_fetch (
+     end
+   end
+ 
+-  // Bursts launched before a fetch start, including those still in the AR
+-  // registers, are written as usual but count in no field's fills
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
+-      queue_stale <= 4'd0;
+-    end else if (seq_fetch_start) begin
+-      queue_stale <= 4'hf;
+-    end else if (launch) begin
+-      queue_stale[queue_tail] <= 1'b0;
+-    end
+-  end
+-
+   // ------------------------------------------------------------------
+   // Read data through the port registers, two channel stages and the fill
+   // ------------------------------------------------------------------
+@@ -313,11 +300,9 @@ module scl_fetch (
+   end
+ 
+   logic        channel_valid;
+-  logic        channel_stale;
+   logic [2:0]  channel_sel;
+   logic [9:0]  channel_addr;
+   logic [39:0] channel_data;
+-  logic        fill_stale;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -330,14 +315,12 @@ module scl_fetch (
+   end
+ 
+   always_ff @(posedge clk) begin
+-    channel_stale <= queue_stale[queue_head] || seq_fetch_start;
+-    channel_sel   <= queue_sel[queue_head];
+-    channel_addr  <= {queue_burst[queue_head], beat};
+-    channel_data  <= port_data;
+-    fill_stale    <= channel_stale || seq_fetch_start;
+-    fill_sel      <= channel_sel;
+-    fill_addr     <= channel_addr;
+-    fill_data     <= channel_data;
++    channel_sel  <= queue_sel[queue_head];
++    channel_addr <= {queue_burst[queue_head], beat};
++    channel_data <= port_data;
++    fill_sel     <= channel_sel;
++    fill_addr    <= channel_addr;
++    fill_data    <= channel_data;
+   end
+ 
+   // ------------------------------------------------------------------
+@@ -348,7 +331,7 @@ module scl_fetch (
+   logic [9:0] t_needed;
+   logic       line_filled;
+ 
+-  assign line_filled = fill_valid && fill_addr == LAST_WORD && !fill_stale;
++  assign line_filled = fill_valid && fill_addr == LAST_WORD;
+ 
+   // Pass m reads T lines up to m+1 for F = 0, except in the last pass
+   assign t_needed = di_pass_m + ((field_f || video_ended) ? 10'd1 : 10'd2);
+@@ -386,13 +369,10 @@ module scl_fetch (
        check_pass_m      <= 10'd0;
        check_bursts_open <= 3'd0;
      end else begin
@@ -93,10 +162,10 @@ index 058a9a6..1375d57 100644
          check_pass_open <= 1'b0;
        end
        if (late_fetch_event) begin
-diff --git a/rtl/scl_line_buffers.sv b/rtl/scl_line_buffers.sv
+diff --git b/rtl/scl_line_buffers.sv a/rtl/scl_line_buffers.sv
 index caa90d3..9390ab4 100644
---- a/rtl/scl_line_buffers.sv
-+++ b/rtl/scl_line_buffers.sv
+--- b/rtl/scl_line_buffers.sv
++++ a/rtl/scl_line_buffers.sv
 @@ -169,10 +169,8 @@ module scl_line_buffers (
      endcase
    end

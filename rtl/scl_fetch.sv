@@ -234,6 +234,7 @@ module scl_fetch (
   logic [3:0] queue_burst [4];
   logic [1:0] queue_head;
   logic [1:0] queue_tail;
+  logic [3:0] queue_stale;
   logic       burst_done;
 
   always_ff @(posedge clk) begin
@@ -256,6 +257,18 @@ module scl_fetch (
         queue_head <= queue_head + 2'd1;
       end
       outstanding <= outstanding + {2'd0, launch} - {2'd0, burst_done};
+    end
+  end
+
+  // Bursts launched before a fetch start, including those still in the AR
+  // registers, are written as usual but count in no field's fills
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_stale <= 4'd0;
+    end else if (seq_fetch_start) begin
+      queue_stale <= 4'hf;
+    end else if (launch) begin
+      queue_stale[queue_tail] <= 1'b0;
     end
   end
 
@@ -300,9 +313,11 @@ module scl_fetch (
   end
 
   logic        channel_valid;
+  logic        channel_stale;
   logic [2:0]  channel_sel;
   logic [9:0]  channel_addr;
   logic [39:0] channel_data;
+  logic        fill_stale;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -315,12 +330,14 @@ module scl_fetch (
   end
 
   always_ff @(posedge clk) begin
-    channel_sel  <= queue_sel[queue_head];
-    channel_addr <= {queue_burst[queue_head], beat};
-    channel_data <= port_data;
-    fill_sel     <= channel_sel;
-    fill_addr    <= channel_addr;
-    fill_data    <= channel_data;
+    channel_stale <= queue_stale[queue_head] || seq_fetch_start;
+    channel_sel   <= queue_sel[queue_head];
+    channel_addr  <= {queue_burst[queue_head], beat};
+    channel_data  <= port_data;
+    fill_stale    <= channel_stale || seq_fetch_start;
+    fill_sel      <= channel_sel;
+    fill_addr     <= channel_addr;
+    fill_data     <= channel_data;
   end
 
   // ------------------------------------------------------------------
@@ -331,7 +348,7 @@ module scl_fetch (
   logic [9:0] t_needed;
   logic       line_filled;
 
-  assign line_filled = fill_valid && fill_addr == LAST_WORD;
+  assign line_filled = fill_valid && fill_addr == LAST_WORD && !fill_stale;
 
   // Pass m reads T lines up to m+1 for F = 0, except in the last pass
   assign t_needed = di_pass_m + ((field_f || video_ended) ? 10'd1 : 10'd2);

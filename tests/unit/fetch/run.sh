@@ -37,7 +37,7 @@ check() {
   fi
 }
 
-for mode in constant random late full abort; do
+for mode in constant random late full abort held held_abort; do
   for seed in 1 2; do
     if [ "$mode" = full ] && [ "$seed" = 2 ]; then
       continue
@@ -45,6 +45,13 @@ for mode in constant random late full abort; do
     "$out/obj_fetch/tb_fetch" +mode=$mode +seed=$seed > "$out/fetch_${mode}_$seed.log" 2>&1 || true
     check "fetch $mode seed $seed" "$out/fetch_${mode}_$seed.log"
   done
+done
+
+# A burst of the first field released so that its last beat is in each
+# stage from the queue head to the fill at the next field's fetch start
+for lead in 64 65 66 67 68; do
+  "$out/obj_fetch/tb_fetch" +mode=held_edge +hold_lead=$lead > "$out/fetch_held_edge_$lead.log" 2>&1 || true
+  check "fetch held_edge lead $lead" "$out/fetch_held_edge_$lead.log"
 done
 
 # The last two let fills meet pass reads, as a late pass does

@@ -95,6 +95,9 @@ module tb_fetch;
   int    line_period = 2963;
   int    pass_length = 2610;
   int    lines = 6;
+  bit    hold = 1'b0;
+  int    hold_release = 9800;
+  int    hold_lead = -1;
 
   int errors = 0;
   int cycle = 0;
@@ -133,6 +136,9 @@ module tb_fetch;
   int           errors_seen = 0;
   int           handshakes_after_abort = 0;
   bit           abort_seen = 1'b0;
+  int           field_index = 0;
+  int           release_cycle = 32'h7fff_ffff;
+  bit           held_pass_late = 1'b0;
 
   function automatic logic [31:0] fill_address(input int kind, input int line, input int burst);
     int buffer;
@@ -174,12 +180,15 @@ module tb_fetch;
   logic [31:0] burst_addr [$];
   int          burst_sel [$];
   int          burst_due [$];
+  int          burst_field [$];
+  bit          burst_hold [$];
   int          beat = 0;
   int          open_bursts = 0;
   logic [31:0] held_addr;
   bit          held = 1'b0;
   int          expect_sel [$];
   int          expect_addr [$];
+  int          expect_field [$];
   logic [39:0] expect_data [$];
 
   function automatic logic [39:0] beat_data(input logic [31:0] address);
@@ -256,6 +265,11 @@ module tb_fetch;
         burst_addr.push_back(axi_araddr);
         burst_sel.push_back(k < fill_kind.size() ? fill_target(fill_kind[k], fill_line[k]) : 7);
         burst_due.push_back(cycle + LATENCY);
+        burst_field.push_back(field_index);
+        // The hold keeps the first field's last burst of T3, and every burst
+        // behind it, until well after the next field's fetch start
+        burst_hold.push_back(hold && field_index == 1 && k < fill_kind.size()
+                             && fill_kind[k] == 1 && fill_line[k] == 3 && b == BURSTS - 1);
         ar_count++;
         open_bursts++;
       end
@@ -271,6 +285,7 @@ module tb_fetch;
     axi_rvalid <= 1'b0;
     axi_rlast  <= 1'b0;
     if (rst_n && burst_addr.size() != 0 && cycle >= burst_due[0]
+        && !(burst_hold[0] && cycle < release_cycle)
         && $urandom_range(0, 99) >= r_gap_pct) begin
       logic [31:0] address;
       logic [1:0]  resp;
@@ -289,12 +304,15 @@ module tb_fetch;
       expect_sel.push_back(burst_sel[0]);
       expect_addr.push_back((address - burst_addr[0] + (burst_addr[0] & 32'h1e00)) >> 3);
       expect_data.push_back(beat_data(address));
+      expect_field.push_back(burst_field[0]);
       beat = beat + 1;
       if (beat == 64) begin
         beat = 0;
         void'(burst_addr.pop_front());
         void'(burst_sel.pop_front());
         void'(burst_due.pop_front());
+        void'(burst_field.pop_front());
+        void'(burst_hold.pop_front());
       end
     end else begin
       axi_rdata <= {$urandom, $urandom};
@@ -309,6 +327,7 @@ module tb_fetch;
   bit error_delay [2] = '{1'b0, 1'b0};
   bit late_delay = 1'b0;
   int fill_words = 0;
+  int word_field = 0;
   bit out_of_reset = 1'b0;
 
   always @(posedge clk) begin
@@ -317,6 +336,12 @@ module tb_fetch;
         fail("axi_rready low out of reset");
       end
       out_of_reset = 1'b1;
+
+      // The fetch's own line counts, seen before this edge's fill
+      if (!seq_fetch_start && (int'(dut.p_filled) != p_complete || int'(dut.t_filled) != t_complete)) begin
+        fail($sformatf("fetch counts P %0d T %0d lines filled, expected %0d and %0d",
+                       dut.p_filled, dut.t_filled, p_complete, t_complete));
+      end
 
       // Error events two cycles after the beat
       if (axi_error_event != error_delay[1]) begin
@@ -345,6 +370,11 @@ module tb_fetch;
         if (late_delay) begin
           late_expected++;
         end
+        if (hold && field_index == 2 && di_pass_m == 10'd0) begin
+          held_pass_late = late_delay;
+          $display("second field's pass 0 starts at cycle %0d with P %0d and T %0d lines filled",
+                   cycle, p_complete, t_complete);
+        end
       end
 
       // Fill words in the order of the beats
@@ -358,13 +388,18 @@ module tb_fetch;
           sel = expect_sel.pop_front();
           addr = expect_addr.pop_front();
           data = expect_data.pop_front();
+          word_field = expect_field.pop_front();
           if (int'(fill_sel) != sel || int'(fill_addr) != addr || fill_data != data) begin
             fail($sformatf("fill sel %0d addr %0d data %010x, expected sel %0d addr %0d data %010x",
                            fill_sel, fill_addr, fill_data, sel, addr, data));
           end
         end
         fill_words++;
-        if (fill_addr == 10'd959) begin
+        if (fill_addr == 10'd959 && word_field != field_index) begin
+          $display("line of an earlier field written at cycle %0d", cycle);
+        end
+        // A line counts only in the field whose fetch asked for it
+        if (fill_addr == 10'd959 && word_field == field_index) begin
           if (fill_sel < 3'd2) begin
             p_complete++;
           end else begin
@@ -461,6 +496,10 @@ module tb_fetch;
       idle(50);
     end
     marker(1'b1, 16);
+    // A lead releases the hold shortly before the fetch start instead
+    if (hold && hold_lead >= 0 && field_index == 1) begin
+      release_cycle = cycle + 301 - hold_lead;
+    end
     idle(300);
 
     // Commit, then the fetch starts
@@ -475,6 +514,11 @@ module tb_fetch;
     back_buf = back;
     fs_base = base;
     plan_field(f);
+    field_index++;
+    $display("fetch start F=%0d at cycle %0d", f, cycle + 1);
+    if (hold && hold_lead < 0 && field_index == 2) begin
+      release_cycle = cycle + hold_release;
+    end
     ar_count = 0;
     fills_presented = 0;
     fills_after_end = 0;
@@ -517,7 +561,8 @@ module tb_fetch;
     if (fills_after_end > (ar_ready_pct == 100 ? 0 : 1)) begin
       fail($sformatf("%0d fills started after the active video", fills_after_end));
     end
-    if (ar_count % BURSTS != 0) begin
+    // A held burst stops the fill behind it at the next field start
+    if (ar_count % BURSTS != 0 && !(hold && field_index == 1)) begin
       fail($sformatf("field ends in the middle of a fill (%0d bursts)", ar_count));
     end
     if (n == 540 && ar_count != 1080 * BURSTS) begin
@@ -560,6 +605,17 @@ module tb_fetch;
         r_gap_pct = 20;
         abort_line = 3;
       end
+      "held": begin
+        hold = 1'b1;
+      end
+      "held_abort": begin
+        hold = 1'b1;
+        abort_line = 3;
+      end
+      "held_edge": begin
+        hold = 1'b1;
+        void'($value$plusargs("hold_lead=%d", hold_lead));
+      end
       default: begin
         fail({"unknown mode ", mode});
       end
@@ -590,6 +646,9 @@ module tb_fetch;
     end
     if (mode == "late" && late_seen == 0) begin
       fail("no late pass in the late run");
+    end
+    if (hold && hold_lead < 0 && !held_pass_late) begin
+      fail("the hold left the second field's first pass on time");
     end
     $display("mode %s: %0d fill words, %0d error beats, %0d late passes", mode, fill_words,
              errors_seen, late_seen);
