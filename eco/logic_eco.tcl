@@ -372,8 +372,8 @@ foreach inst $ordered {
   }
   [$inst findITerm CLK] connect $best
   dict set touched $best 1
-  # The register goes beside that sink, so that the leaf stays short; its
-  # data nets are a reset level's and have cycles to spare
+  # The register goes beside that sink, so that the leaf stays short. The
+  # ECO stage repairs the data paths that the move lengthens.
   $inst setLocation {*}$best_spot
   puts "logic ECO: [$inst getName] clocked by [$best getName], moved [ord::dbu_to_microns $best_distance] um to its nearest sink"
 }
