@@ -131,7 +131,9 @@ AXI4 read master
 unchanged, until the cycle in which ``axi_arready`` is high. An address is
 transferred exactly once for each cycle with both high. At most four bursts
 are outstanding: a fifth address is not presented until the first burst's
-last beat has been received.
+last beat has been received. The addresses that can still appear after the
+first blanking line's SAV, a field start or a video reset are given in the
+specification (:doc:`specification`, Fetch).
 
 ``axi_rready`` is low in reset and high at all other times. It rises at
 the third ``clk`` edge after ``rst_n`` rises, one cycle after the reset

@@ -437,13 +437,19 @@ starting once the commit has finished:
 up to field line 539 of each kind. No fill starts once the first blanking
 line's SAV has reached the core. A fill that has started goes on issuing
 bursts until the next field start or a video reset, and an address already
-presented stays until taken. A fill waits until its buffer is free, which is when the last
-pass that reads the line it held has finished. Up to four bursts are
-outstanding. ``axi_rready`` is 1 whenever the core is out of reset, and
-every beat is written as it arrives.
+presented stays until taken, and the one address that the fetch holds
+behind it follows it. The first address of a fill can therefore appear
+after that SAV, and one address of the old field after the next field
+start or a video reset, even once the next field's fetch has started. A
+fill waits until its buffer is free, which is when the last pass that reads
+the line it held has finished. Up to four bursts are outstanding.
+``axi_rready`` is 1 whenever the core is out of reset, and every beat is
+written as it arrives.
 
 ``stat_late_fetch`` is set when a pass starts before all lines that it reads
-have been filled; the pass still runs on what is in the buffers.
+have been filled; the pass still runs on what is in the buffers. Only the
+bursts issued since the field's fetch started count as filling its lines.
+The beats of older bursts are still written, ahead of the field's own.
 ``stat_axi_error`` is set by any beat with ``axi_rresp`` other than OKAY, or
 with ``axi_rid`` other than 0; the data is still written.
 
@@ -550,7 +556,7 @@ three for the pointer to cross, to drain, and ``rst_n`` must also be seen by
 the video side. Thirty-two ``clk`` cycles and 16 ``vid_clk`` cycles cover
 both cases with margin. Each domain's reset level stays low for at least one
 of its own cycles after its pin rises, so two pins that are low together for
-one ``clk`` cycle give levels that overlap for at least two, and the joint
+one ``clk`` cycle give levels that overlap for at least two ``clk`` cycles, and the joint
 reset's synchronizer samples both low at least once.
 
 
