@@ -149,8 +149,8 @@ the testbench runs in ``tb/README.rst``; unit tests live under
        Metal4 stays below 87% (``runs/first_signoff.rst``); on the second,
        Metal2 peaks 77.8% and 74.4%, Metal4 82.2% and 72.2%
        (``runs/second_signoff.rst``; the third run kept those routes).
-       The global route that the thirtieth to fortieth and forty-sixth
-       runs share peaks at 72.6% on VW's Metal2 against the check's 70%, so the check
+       The global route that the thirtieth to fortieth, forty-sixth and
+       forty-seventh runs share peaks at 72.6% on VW's Metal2 against the check's 70%, so the check
        still fails; the item is in ``signoff/pending``
        with the three attempts to mend it (``runs/twelfth_run.rst``,
        ``runs/forty_first_run.rst``, ``runs/forty_second_run.rst``).
@@ -227,6 +227,8 @@ thirtieth (2.724 ns in the thirty-first), whose clock nets are routed
 alone first (``runs/thirtieth_run.rst``); 2.702 ns with 0.536 ns in the
 thirty-sixth, whose ECO makes the slowest leaves' buffers stronger
 (``runs/thirty_sixth_run.rst``), 2.698 ns with 0.531 ns in the
-fortieth (``runs/fortieth_run.rst``), and 2.711 ns with 0.522 ns in the
-forty-sixth, the logic ECO of the current RTL on the fortieth run's route
-(``runs/forty_sixth_run.rst``).
+fortieth (``runs/fortieth_run.rst``), 2.711 ns with 0.522 ns in the
+forty-sixth, a logic ECO on the fortieth run's route
+(``runs/forty_sixth_run.rst``), and 2.707 ns with 0.533 ns in the
+forty-seventh, the logic ECO of the current RTL on the same route
+(``runs/forty_seventh_run.rst``).

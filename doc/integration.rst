@@ -26,8 +26,8 @@ Clocks and resets
      - 100 MHz, from the top's core clock tree. The block's own tree starts at
        the north pin, over the middle column, whose wire runs to a
        ``sg13g2_buf_16`` at the top of VE. Its insertion delay is to be at
-       most 3.0 ns at the slow corner; the forty-sixth run measured
-       2.711 ns with extracted parasitics (``runs/forty_sixth_run.rst``).
+       most 3.0 ns at the slow corner; the forty-seventh run measured
+       2.707 ns with extracted parasitics (``runs/forty_seventh_run.rst``).
    * - ``vid_clk``
      - 74.25 MHz from the lane's video receiver, asynchronous to ``clk``.
    * - ``rst_n``
@@ -147,9 +147,9 @@ delivered as ``mirbat_scl.pins.csv`` with the views.
 
 Revision A's table was written from the final database of the ninth
 sign-off run (``runs/ninth_signoff.rst``); the thirtieth, thirty-first,
-thirty-second, thirty-sixth, fortieth and forty-sixth runs' final
-databases, the last revision A as it now stands, give the same table
-(``runs/forty_sixth_run.rst``).
+thirty-second, thirty-sixth, fortieth, forty-sixth and forty-seventh
+runs' final databases, the last revision A as it now stands, give the
+same table (``runs/forty_seventh_run.rst``).
 
 .. include:: pins_a.inc
 
@@ -228,7 +228,7 @@ then hide hold misses at the top. ``make views`` and ``make views-b`` end
 with ``check-models``: ``scripts/timing_models.py`` reads the three models
 and fails unless each holds the same tables and every output and clock
 tree delay table is larger at slow than at typical, and at typical than at
-fast, entry by entry (on the forty-sixth run's views, 210 tables each for
+fast, entry by entry (on the forty-seventh run's views, 210 tables each for
 A and B, with fast at most 0.456 of slow).
 
 The SDC of each mode is the revision's own constraints, read on its final
@@ -300,9 +300,9 @@ cells' at -40 C.
 
 Revision A's views were first built by these rules from the ninth sign-off
 run's final database, in about two minutes on two threads, and both
-revisions' views last from the forty-sixth run's final databases by
+revisions' views last from the forty-seventh run's final databases by
 ``make views`` and ``make views-b``, whose pin checks and timing-model
-checks passed (``runs/forty_sixth_run.rst``).
+checks passed (``runs/forty_seventh_run.rst``).
 
 Revision B
 ----------
@@ -341,23 +341,23 @@ keeps free of cells, Metal3, Metal5 and clock wire (:doc:`floorplan`,
      - ``doc/pins_b.inc``
    * - instances added or resized, and moved
      -
-     - 262 of 42,181 (0.62%) by our instance check, 5 moved (0.01%)
+     - 264 of 42,205 (0.63%) by our instance check, 5 moved (0.01%)
    * - worst setup and hold slack over both modes and all corners
-     - +0.248 ns, +0.068 ns
-     - +0.246 ns, +0.068 ns
+     - +0.259 ns, +0.068 ns
+     - +0.259 ns, +0.068 ns
    * - ``clk`` insertion delay and skew, slow corner
-     - 2.711 ns, 0.522 ns
+     - 2.707 ns, 0.533 ns
      - unchanged
    * - tile outputs at their budget, slow setup and fast hold
      - met
-     - +2.05 ns (``tile_tdata[17]``), +0.45 ns (``tile_tlast``)
+     - +2.06 ns (``tile_tdata[54]``), +0.45 ns (``tile_tlast``)
    * - ``tile_tready`` to its skid register
      - met
-     - +0.246 ns at the slow corner in sign-off, B's worst path (the
-       flow's own report reads +0.029 ns, see ``runs/forty_sixth_run.rst``)
+     - +0.381 ns at the slow corner in the flow's own report; sign-off's
+       worst path in B is internal, at +0.259 ns
 
-Revision A's figures are the forty-sixth run's
-(``runs/forty_sixth_run.rst``), and revision B's come from B built by
+Revision A's figures are the forty-seventh run's
+(``runs/forty_seventh_run.rst``), and revision B's come from B built by
 the ECO on that run's final database and judged by
 ``signoff/mirbat_scl_b.toml`` (the same record). The ECO moves the 68
 tile pins in their order to 55.20 to 216.00 um and drives the bus along
@@ -367,6 +367,6 @@ output register's path to its new pin is ``build/revb/tile_paths.rpt``.
 
 The top places and feeds revision B as it does revision A. Only the tile
 stream's wires at the top change side, and the R channel and tile stream
-are timed against B's longer external delays. The R inputs keep 0.461 ns
+are timed against B's longer external delays. The R inputs keep 0.476 ns
 of slack at B's 5.2 ns budget (to ``u_fetch.skid_addr[11]``, B's R input
-check on the forty-sixth run's B).
+check on the forty-seventh run's B).

@@ -18,14 +18,20 @@ from an empty ``build/``) was made after these changes.
   whole clock cycles long and reaches both pointer synchronizers or
   neither. ``doc/specification.rst``, ``doc/interface.rst`` and
   ``doc/integration.rst`` say what is seen.
+* RTL ``fe6d745`` mends a fourth: a burst launched before a field's fetch
+  start and returned after it was counted as one of the new field's
+  lines, so a pass that started with its T line unfilled was not flagged
+  in ``stat_late_fetch``. A line now counts only for bursts issued since
+  the field's fetch started. The addresses at the AR port are unchanged,
+  and ``doc/specification.rst`` (Fetch) now says which of them can appear
+  after the first blanking line's SAV, a field start or a video reset.
 * Revision A's layout is the logic ECO of that RTL on release 1.2's route
-  (the forty-sixth run, ``runs/forty_sixth_run.rst``), with revision B
-  built on it by its ECO. ``signoff run`` of each level passed:
+  (the forty-seventh run, ``runs/forty_seventh_run.rst``), with revision
+  B built on it by its ECO. ``signoff run`` of each level passed:
   ``SIGNOFF PASS mirbat_scl: 30 passed`` and
-  ``SIGNOFF PASS mirbat_scl_b: 31 passed``, setup +0.248 ns and
-  +0.246 ns, hold +0.068 ns. Our channel check still fails, as in
-  release 1.2.
-* The five registers that the logic ECO added are not scan flops; the
+  ``SIGNOFF PASS mirbat_scl_b: 31 passed``, setup +0.259 ns and hold
+  +0.068 ns in both. Our channel check still fails, as in release 1.2.
+* The eleven registers that the logic ECO added are not scan flops; the
   chains are release 1.2's.
 
 Release 1.2

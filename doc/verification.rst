@@ -191,10 +191,10 @@ listed one, and every chain has one clock.
 
 ``make scan-flush`` runs the script on revision A's final database with
 the base's chain list (``build/base/scan_stitch/chains.txt``), since the
-layout keeps the base's chains. On the forty-sixth run's final database
+layout keeps the base's chains. On the forty-seventh run's final database
 the eight chains passed at the same lengths with both seeds (16 of 16);
-the five registers that the logic ECO added are plain flip-flops, not in
-any chain (``runs/forty_sixth_run.rst``). Given the current RTL's own
+the eleven registers that the logic ECO added are plain flip-flops, not in
+any chain (``runs/forty_seventh_run.rst``). Given the current RTL's own
 chain list instead, the script stopped at
 ``u_joint_sync.sync_meta[0]_reg``, which is no scan flop there.
 

@@ -5,10 +5,11 @@ Each row is a run that decided something; its record is the file named.
 Figures are at the slow corner (setup) and at both corners (hold), with
 placement estimates unless the row says otherwise. Cell area is the
 standard cells' area. The pictures ``layout.png`` (the routed layout of
-the forty-sixth run, from ``build/final/mirbat_scl.odb``) and
+the forty-seventh run, from ``build/final/mirbat_scl.odb``) and
 ``placement.png`` (the placement after the clock tree, from
 ``build/base/cts/mirbat_scl.odb``, the ninth run's, which the thirtieth to
-thirty-second, thirty-sixth, fortieth and forty-sixth runs share) are made
+thirty-second, thirty-sixth, fortieth, forty-sixth and forty-seventh runs
+share) are made
 by ``flow/layout_picture.py`` with ``make layout-picture``, and each names
 its generator in its caption.
 They show the SRAMs with their short names, the die, revision B's band
@@ -24,9 +25,9 @@ port, channel, fill and write-data registers to the line buffers'
 and TB_1 to the ``tile_tdata`` ports. Both are drawn as their routed
 wires, or in the placement as straight lines from each driver to its
 loads. The power grid is not drawn. ``layout_b.png`` is revision B built
-by its ECO on the forty-sixth run's database
-(``build/revb/final/mirbat_scl.odb``, ``runs/forty_sixth_run.rst``),
-drawn the same way. ``signoff.csv`` holds the forty-sixth run's main
+by its ECO on the forty-seventh run's database
+(``build/revb/final/mirbat_scl.odb``, ``runs/forty_seventh_run.rst``),
+drawn the same way. ``signoff.csv`` holds the forty-seventh run's main
 figures for both revisions, written by ``signoff run ... --record`` on
 each level (``make signoff SIGNOFF_ARGS=--record`` passes the same
 flag), for sign-off's record check.
@@ -887,3 +888,16 @@ flag), for sign-off's record check.
        sign-off: routing, LVS, DRC and antennas clean in A and B
      - 8.3584e5 (sign-off's figure)
      - ``forty_sixth_run.rst``
+   * - forty-seventh run: RTL ``fe6d745`` (the fetch's stale flags) by
+       the logic ECO on the same base (``9a28faf``: a sink that reads a
+       new register is an ECO sink), then the ECO rounds, antenna,
+       touch-up and final stages and revision B
+     - sign-off of A and B
+     - +0.259 (sign-off)
+     - met
+     - +0.068 (sign-off)
+     - 0 (the base's)
+     - 2 markers after the logic ECO, 0 after the antenna stage;
+       sign-off: routing, LVS, DRC and antennas clean in A and B
+     - 8.3635e5 (sign-off's figure)
+     - ``forty_seventh_run.rst``
