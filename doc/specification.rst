@@ -448,8 +448,9 @@ written as it arrives.
 
 ``stat_late_fetch`` is set when a pass starts before all lines that it reads
 have been filled; the pass still runs on what is in the buffers. Only the
-bursts issued since the field's fetch started count as filling its lines.
-The beats of older bursts are still written, ahead of the field's own.
+bursts of the field's own fills count as filling its lines. Bursts left
+from before its fetch start, the addresses still held at the AR port among
+them, are still written, ahead of the field's own beats.
 ``stat_axi_error`` is set by any beat with ``axi_rresp`` other than OKAY, or
 with ``axi_rid`` other than 0; the data is still written.
 

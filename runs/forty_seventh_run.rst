@@ -181,6 +181,13 @@ Reproduction
 ------------
 
 ``make revb`` in a fresh clone of ``0670b78`` with ``build/`` empty (8
-threads, at low priority beside this run's sign-off) rebuilt the base,
-whose ``build/base/droute`` database, synthesized netlists, logic ECO
-database and edit are byte for byte those of the main checkout.
+threads, at low priority beside this run's sign-off) rebuilt every stage
+from synthesis in 1 hour 34 minutes. Its base detailed route, synthesized
+netlists, logic ECO database and edit, ECO, antenna, touch-up and final
+databases, A's final DEF and netlist, and B's final database, DEF and
+netlist are byte for byte those that sign-off judged. B's GDS differs only
+in the dates of its library and structure records; ``make revb`` does not
+stream A's GDS. The clone ran no sign-off.
+
+``.ci/run`` in a fresh clone of ``792cb5a`` with an empty ``HOME`` passed
+(7 passed, 0 failed).
